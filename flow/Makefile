@@ -14,6 +14,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/copy_engine/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 RESULTS = $(WORK)/results/asap7/copy_engine/base
+ECO_RESULTS = $(WORK)/results/asap7/copy_engine/eco
 REPORTS = $(WORK)/reports/asap7/copy_engine/base
 OPENROAD = taskset -c $(CPUS) openroad -no_splash -no_init -threads $(THREADS) -exit
 LIBERTY_COPIES = $(WORK)/liberty
@@ -61,31 +62,44 @@ place-image:
 	cd $(ROOT) && IMAGE_DATABASE=$(RESULTS)/3_place.odb IMAGE_FILE=$(ROOT)/build/flow/copy_engine_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/placed_image.tcl
 
+# ECO
+# Hold repair on the routed database with its extracted parasitics, in a flow variant of its own, which then gets the
+# final report and GDS. Its results are the hand-off.
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_0_routed.$$kind; done
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/copy_engine/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
 # ROUTED CHECKS AND VIEWS
-# These read the final database and its extracted parasitics, after make final.
+# These read the hand-off database and its extracted parasitics, after make eco.
 .PHONY: skew slvt-share utilization views routed-image
 skew:
 	cd $(ROOT) && status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
-	  SKEW_DATABASE=$(RESULTS)/6_final.odb SKEW_PARASITICS=$(RESULTS)/6_final.spef SKEW_CORNER=$$corner SKEW_MODE=$$mode \
+	  SKEW_DATABASE=$(ECO_RESULTS)/6_final.odb SKEW_PARASITICS=$(ECO_RESULTS)/6_final.spef SKEW_CORNER=$$corner SKEW_MODE=$$mode \
 	    LIBERTY_COPIES=$(LIBERTY_COPIES) $(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; done; exit $$status
 
 slvt-share:
-	cd $(ROOT) && SHARE_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	cd $(ROOT) && SHARE_DATABASE=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
 
 utilization:
-	cd $(ROOT) && UTILIZATION_DATABASE=$(RESULTS)/6_final.odb UTILIZATION_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+	cd $(ROOT) && UTILIZATION_DATABASE=$(ECO_RESULTS)/6_final.odb UTILIZATION_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 	  UTILIZATION_CONFIG=flow/copy_engine/config.mk $(OPENROAD) scripts/partition_utilization.tcl
 
 # One corner a session, so that each view keeps its own corner's delays.
 views:
 	cd $(ROOT) && for corner in $(CORNERS); do \
-	  VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_PARASITICS=$(RESULTS)/6_final.spef VIEW_CORNER=$$corner \
+	  VIEW_DATABASE=$(ECO_RESULTS)/6_final.odb VIEW_PARASITICS=$(ECO_RESULTS)/6_final.spef VIEW_CORNER=$$corner \
 	    VIEWS_DIR=$(VIEWS) LIBERTY_COPIES=$(LIBERTY_COPIES) $(OPENROAD) scripts/write_views.tcl || exit 1; \
 	done
 
 routed-image:
-	cd $(ROOT) && IMAGE_DATABASE=$(RESULTS)/6_final.odb IMAGE_FILE=$(ROOT)/build/flow/copy_engine_routed.png IMAGE_WIRES=1 \
+	cd $(ROOT) && IMAGE_DATABASE=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=$(ROOT)/build/flow/copy_engine_routed.png IMAGE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/placed_image.tcl
 
 .PHONY: clean

@@ -8,7 +8,14 @@ proc read_corner_libraries {corner} {
   file mkdir $copies
   # The kit's libraries carry timing groups on output pins, which the reader warns about once each.
   suppress_message STA 1212
-  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${process}_nldm_*.lib*]] {
+  # Where the kit holds two releases of a library, the flow reads the older one.
+  set libraries {}
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach flavor {LVT RVT SLVT} {
+      lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach library $libraries {
     if {[string match *_SEQ_* $library]} {
       set file [open $library]
       set text [read $file]

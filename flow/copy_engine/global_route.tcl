@@ -6,6 +6,8 @@ foreach name $::env(CORNERS) {
     [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
     [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
 }
+# The stage reads the written constraints, which no longer load the arrival helpers.
+source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure core_clk] clock_name register_pins means
 dict for {corner mean} $means {
   set latencies [lmap {pin corners} $register_pins {dict get $corners $corner}]

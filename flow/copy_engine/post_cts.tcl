@@ -136,16 +136,18 @@ foreach group $groups {
   }
 }
 
-# CLOCK GATE BRANCHES
-# The tree builder balances the gates' branches against the ungated registers coarsely. A gate whose registers arrive,
-# on average at the slow corner, more than half a buffer before the mean of all registers gets a buffer in front of its
-# clock pin.
+# BRANCH BALANCING
+# The tree builder balances the gates' branches against the ungated registers coarsely, and the ungated leaves along
+# the south edge arrive well after those in the middle. Each clock gate and each leaf buffer of the ungated tree heads a
+# branch. A branch whose earliest register arrives more than 50 ps before the latest register of the partition, at the
+# slow corner, gets a buffer in front of its head, as long as its own latest register stays within the partition's
+# latest. Three rounds at most, one buffer a branch a round.
 proc subtree_registers {net} {
   lassign [tree_loads $net] buffers registers gates
   set found {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    if {[$iterm getIoType] eq "INPUT" && [string match SDFH* [$master getName]]} {
       lappend found [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
@@ -155,34 +157,56 @@ proc subtree_registers {net} {
   return $found
 }
 
-set slow_corner [lindex [dict keys $means] 0]
-set mean [dict get $means $slow_corner]
-set buffer_delay [sta::time_ui_sta 25]
-set delayed 0
+set branches {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set gate_inst [sta::sta_to_db_inst $gate]
-  set latencies {}
-  foreach pin [subtree_registers [[$gate_inst findITerm GCLK] getNet]] {
-    if {[dict exists $register_pins $pin]} {
-      lappend latencies [dict get $register_pins $pin $slow_corner]
+  lappend branches [list [get_pins [get_full_name $gate]/CLK] [subtree_registers [[$gate_inst findITerm GCLK] getNet]] $gate_inst]
+}
+set nets [list $register_root]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach buffer [lindex [tree_loads $net] 0] {
+    set output [[$buffer findITerm Y] getNet]
+    set registers [subtree_registers $output]
+    if {[llength $registers] && [llength $registers] == [llength [lsearch -all -glob [lmap iterm [$output getITerms] {[[$iterm getInst] getMaster] getName}] SDFH*]]} {
+      lappend branches [list [sta::find_pin "[$buffer getName]/A"] $registers $buffer]
+    } else {
+      lappend nets $output
     }
   }
-  if {![llength $latencies]} {
-    continue
+}
+
+set slow_corner [lindex [dict keys $means] 0]
+set window 50e-12
+set buffer_delay 25e-12
+set balanced 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins means
+  set latest [tcl::mathfunc::max {*}[lmap {pin corners} $register_pins {dict get $corners $slow_corner}]]
+  set inserted 0
+  foreach branch $branches {
+    lassign $branch head registers head_inst
+    set latencies [lmap pin $registers {dict get $register_pins $pin $slow_corner}]
+    if {![llength $latencies]} {
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$latencies] < $latest - $window && [tcl::mathfunc::max {*}$latencies] + $buffer_delay <= $latest} {
+      lassign [$head_inst getLocation] x y
+      insert_buffer -buffer_cell [$leaf_master getName] -net [get_nets -of_objects $head] -load_pins $head \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name "clock_balance_buffer_$balanced" -net_name "clock_balance_$balanced"
+      incr inserted
+      incr balanced
+    }
   }
-  set gate_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  if {$mean - $gate_mean > $buffer_delay / 2} {
-    set clock_pin [get_pins [get_full_name $gate]/CLK]
-    lassign [$gate_inst getLocation] x y
-    insert_buffer -buffer_cell [$leaf_master getName] -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name "gate_clock_buffer_$delayed" -net_name "gate_clock_$delayed"
-    incr delayed
+  estimate_parasitics -placement
+  puts "Clock tree: balancing round $round, $inserted of [llength $branches] branches delayed by a buffer"
+  if {!$inserted} {
+    break
   }
 }
-estimate_parasitics -placement
 lassign [::clock_arrival::measure core_clk] clock_name register_pins means
-puts "Clock tree: $delayed gate branches delayed by a buffer"
 dict for {corner value} $means {
   set latencies [lmap {pin corners} $register_pins {dict get $corners $corner}]
   puts [format "Clock tree: registers at %.1f to %.1f ps, mean %.1f ps (%s)" [expr {1e12 * [tcl::mathfunc::min {*}$latencies]}] \

@@ -1,0 +1,71 @@
+# Electrical and hold repair on the routed partition, timed with its extracted parasitics at both corners. Only the nets of new and
+# moved cells are routed again, and the result goes to the final report as a filled database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set ::clock_tree_built 1
+read_sdc $::env(COPY_ENGINE_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+}
+set_propagated_clock [all_clocks]
+
+proc report_slack {when} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s, %s: setup WNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
+      [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+report_slack "before repair"
+
+# REPAIR
+set block [ord::get_db_block]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and load limits first, with 10% to spare, since extraction reads some long scan and port nets a little slower
+# than the flow's estimates did.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Parasitics of the new buffers' wires are unknown until routing, and a round with the flow's own 6 ps kept only 3 ps
+# after extraction, so the round aims 4 ps higher.
+repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}] -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, so that the router takes them again.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: [dict size $changed] nets of new or moved cells, $rewired wires removed"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
