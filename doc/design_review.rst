@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Every finding below was
 shown with its failing case and is fixed in the specification unless marked
 open. Rows 13 to 17 come from a second review of the same kind, rows 18 to 20
 from the derivations of the specification, rows 21 to 24 from the protocol
-models, and rows 25 to 30 from the first runs of the flow and the testbench.
+models, and rows 25 to 31 from the first runs of the flow and the testbench.
 The last column names the testbench run (``+test=NAME``) or the run record
 that covers each row, and says where neither exists yet.
 
@@ -269,3 +269,14 @@ that covers each row, and says where neither exists yet.
        alternative. The partition grows to about 204 x 102 um and the die is
        derived again.
      - engine-synth-1, engine-place-1
+   * - 31
+     - The top's status path runs from the link stages' status registers in
+       the end columns through the round-robin pick and the data mux into the
+       status queue's entries, and the take returns to the link stage in the
+       same cycle. After placement it misses by 441.5 ps.
+     - high
+     - Each engine's status is loaded into a slot of its own in
+       ``completion_status``, and the take goes back from a register a cycle
+       later. The pick and the queue write then read only local registers.
+     - ``workload``, ``errors``, every reset run (status order and loss),
+       top-place-3

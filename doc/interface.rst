@@ -412,8 +412,12 @@ queue is full or ``sector_count`` is 0. It still gets ``ack``.
 Status
 ~~~~~~
 
-The status queue holds eight entries (``core_clk`` to ``mgmt_clk``). An engine
-that finishes while the queue is full keeps its status until there is room.
+The status queue holds eight entries (``core_clk`` to ``mgmt_clk``). Ahead of
+it, each engine has a one-status slot in the core domain, which takes the status
+from the engine's link stage and returns the take a cycle later. The queue
+takes one status a cycle from the slots, round robin. An engine that finishes
+while the queue is full keeps its status in its slot and link stage until there
+is room.
 The codes are 0 for success (detail 0), 1 for a fabric error (detail = source
 byte offset), and 2, 3 and 4 for a failed guard, application tag and reference
 tag (detail = sector index). The specification, section Errors, gives the

@@ -402,7 +402,9 @@ Top
      - four-entry asynchronous FIFO from ``mgmt_clk`` to ``core_clk``, then one
        descriptor bus for all engines with a valid and ready per engine
    * - ``completion_status``
-     - eight-entry asynchronous FIFO of statuses back to ``mgmt_clk``
+     - a one-status slot per engine, registered at the end of the link stages'
+       wires, then an eight-entry asynchronous FIFO of statuses back to
+       ``mgmt_clk``
    * - ``header_arbiter``
      - round robin over the engines, one header a cycle, each engine's order
        kept

@@ -25,13 +25,22 @@ COPY_TOP_REPORTS = $(COPY_TOP_WORK)/reports/asap7/copy_top/base
 COPY_TOP_OPENROAD = taskset -c $(COPY_TOP_CPUS) openroad -no_splash -no_init -threads $(COPY_TOP_THREADS) -exit
 
 # STAGES
-.PHONY: copy_top-synth copy_top-floorplan copy_top-place
+# copy_top-grt stops after global routing, so that congestion and timing can be read before detailed routing starts.
+.PHONY: copy_top-synth copy_top-floorplan copy_top-place copy_top-cts copy_top-grt copy_top-route copy_top-final
 copy_top-synth:
 	$(COPY_TOP_ORFS) synth
 copy_top-floorplan:
 	$(COPY_TOP_ORFS) floorplan
 copy_top-place:
 	$(COPY_TOP_ORFS) place
+copy_top-cts:
+	$(COPY_TOP_ORFS) cts
+copy_top-grt:
+	$(COPY_TOP_ORFS) grt
+copy_top-route:
+	$(COPY_TOP_ORFS) route
+copy_top-final:
+	$(COPY_TOP_ORFS) finish
 
 # EARLY PARTITION VIEWS
 # One corner a session, in the partition's own flow setup.

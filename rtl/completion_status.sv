@@ -22,13 +22,47 @@ module completion_status #(
 
   localparam logic [3:0] LAST = 4'(ENGINES - 1);
 
-  logic               full;
-  logic               push;
-  logic [45:0]        push_data;
-  logic [2:0]         pick_index;
-  logic [ENGINES-1:0] pick;
-  logic [42:0]        picked_data;
-  logic [2:0]         last_served;
+  logic                  full;
+  logic                  push;
+  logic [45:0]           push_data;
+  logic [2:0]            pick_index;
+  logic [ENGINES-1:0]    pick;
+  logic [42:0]           picked_data;
+  logic [2:0]            last_served;
+  logic [ENGINES-1:0]    load;
+  logic [ENGINES-1:0]    slot_valid;
+  logic [ENGINES*43-1:0] slot_data;
+  logic [ENGINES-1:0]    take_sent;
+
+  // INPUT SLOTS
+
+  // The link stages sit at their engines, up to half the die away. Each
+  // engine's status is first loaded into a slot of its own here, so that the
+  // wires from the link stages end in a register and no decision travels back
+  // in the same cycle. The take goes back registered: the link stage still
+  // shows the loaded status for the cycle the take is on its way, and the slot
+  // refuses that engine in that cycle.
+  for (genvar e = 0; e < ENGINES; e++) begin : slot
+    assign load[e] = status_valid[e] && !slot_valid[e] && !take_sent[e];
+
+    always_ff @(posedge core_clock) begin
+      if (core_queue_clear) begin
+        slot_valid[e] <= 1'b0;
+        take_sent[e] <= 1'b0;
+      end else begin
+        slot_valid[e] <= load[e] || (slot_valid[e] && !(push && pick[e]));
+        take_sent[e] <= load[e];
+      end
+    end
+
+    always_ff @(posedge core_clock) begin
+      if (load[e]) begin
+        slot_data[e*43 +: 43] <= status_data[e*43 +: 43];
+      end
+    end
+  end
+
+  assign status_take = take_sent;
 
   // COLLECTION
 
@@ -36,22 +70,21 @@ module completion_status #(
   always_comb begin
     pick_index = last_served;
     for (int step = ENGINES; step >= 1; step--) begin
-      if (status_valid[(int'(last_served) + step) % ENGINES]) begin
+      if (slot_valid[(int'(last_served) + step) % ENGINES]) begin
         pick_index = 3'((int'(last_served) + step) % ENGINES);
       end
     end
   end
 
-  assign push = (status_valid != '0) && !full && !core_queue_clear;
+  assign push = (slot_valid != '0) && !full && !core_queue_clear;
   for (genvar e = 0; e < ENGINES; e++) begin : take
     assign pick[e] = (pick_index == e);
-    assign status_take[e] = push && pick[e];
   end
 
   always_comb begin
     picked_data = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      picked_data = picked_data | (status_data[e*43 +: 43] & {43{pick[e]}});
+      picked_data = picked_data | (slot_data[e*43 +: 43] & {43{pick[e]}});
     end
   end
 

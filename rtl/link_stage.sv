@@ -135,7 +135,8 @@ module link_stage (
 
   // A status is taken when valid and ready are both high at the engine's
   // pins. Ready then stays low for at least one cycle, while the engine's
-  // valid still shows the status just taken.
+  // valid still shows the status just taken. The collector's take comes one
+  // cycle after it loaded the status, from a register.
   assign status_transfer = sts_valid & sts_ready;
   assign status_valid_next = status_transfer | (status_valid & !status_take);
 
@@ -162,7 +163,8 @@ module link_stage (
 
   // CHECKS
 
+  // A take follows a cycle in which the status was valid.
   assert property (@(posedge clock) disable iff (!reset_n || queue_clear)
-    !status_take || status_valid);
+    status_take |-> $past(status_valid));
 
 endmodule

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/copy_engine/results/asap7/copy_engine/base/1_2_yosys.v"
-odb = "build/copy_engine/results/asap7/copy_engine/base/6_final.odb"
-gds = "build/copy_engine/results/asap7/copy_engine/base/6_final.gds"
+odb = "build/copy_engine/results/asap7/copy_engine/eco/6_final.odb"
+gds = "build/copy_engine/results/asap7/copy_engine/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -26,3 +26,12 @@ input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# SCAN
+# The flow swaps every flop for its scan twin (all but the shift clock divider's, at the top) and stitches the chains by
+# placement. The RTL has the scan ports, with its outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"

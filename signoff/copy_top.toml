@@ -18,7 +18,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "copy_engine"
 lef = "$engine_views/copy_engine.lef"
-gds = "build/copy_engine/results/asap7/copy_engine/base/6_final.gds"
+gds = "build/copy_engine/results/asap7/copy_engine/eco/6_final.gds"
 lib = { slow = "$engine_views/copy_engine_slow.lib", typical = "$engine_views/copy_engine_typical.lib", fast = "$engine_views/copy_engine_fast.lib" }
 
 [[mode]]
@@ -39,3 +39,12 @@ reason = "a start beat taken while a descriptor runs is loaded into the rotation
 module = "source_realigner"
 text = ["if (final_step && !last_consumed_finish) begin"]
 reason = "a descriptor's reads end with its last source byte, so the step that completes its last sector always consumes the drain's finish beat; the branch only guards against a drain stream longer than its descriptor"
+
+# SCAN
+# The flow swaps every flop for its scan twin (all but the shift clock divider's, at the top) and stitches the chains by
+# placement. The RTL has the scan ports, with its outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"

@@ -42,7 +42,7 @@ export PARTITION_UTILIZATION_RANGE = 0.45 0.51
 export PARTITION_ASPECT = 2.0
 export PRE_FLOORPLAN_TCL = $(COPY_ENGINE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(COPY_ENGINE_FLOW)/pin_placement.tcl
-export POST_FLOORPLAN_TCL = $(COPY_ENGINE_FLOW)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(COPY_ENGINE_FLOW)/macro_placement.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
@@ -54,7 +54,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.58
-export POST_GLOBAL_PLACE_TCL = $(COPY_ENGINE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COPY_ENGINE_FLOW)/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 

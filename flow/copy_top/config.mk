@@ -45,11 +45,19 @@ export TOP_END_COLUMN = 25
 export TOP_EDGE = 5
 export PRE_FLOORPLAN_TCL = $(COPY_TOP_FLOW)/die_area.tcl
 export FOOTPRINT_TCL = $(COPY_TOP_FLOW)/pin_placement.tcl
-export POST_FLOORPLAN_TCL = $(COPY_TOP_FLOW)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(COPY_TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+
+# SCAN
+# The shift clock divider and its test_mode synchronizer stay off the chains. The top stitches its own chains, which
+# follow the partitions' 144 on the ports, and its test ports are on the north edge.
+export SCAN_OFF_CHAIN = u_clock_control/divider* u_clock_control/u_test_mode_sync/*
+export SCAN_OFF_CHAIN_COUNT = 4
+export SCAN_FIRST_CHAIN = 144
+export SCAN_PORT_SIDE = north
 
 # POWER
 # VDD and VSS bumps alternate on a 50 um pitch over the whole die; each lands on a 20 um square.
@@ -76,6 +84,27 @@ export POST_RESIZE_TCL = $(COPY_TOP_FLOW)/place_repair_timing.tcl
 export COPY_TOP_PLACE_TNS_PERCENT ?= 10
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+# The partitions' clock pins and the top's registers are balanced by hand after the tree (post_cts.tcl), against the
+# routed partition's mean register latency from its clock pin in ps, per corner (engine-route-1, own skew script).
+export PRE_CTS_TCL = $(COPY_TOP_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COPY_TOP_FLOW)/post_cts.tcl
+export COPY_TOP_SDC = $(SDC_FILE)
+export ENGINE_CLOCK_LATENCY = WC 318 BC 196
+
+# TIMING REPAIR
+# Hold is repaired at both corners with 6 ps to spare, as in the partition.
+export HOLD_SLACK_MARGIN = 6
+
+# FINISH
+# The partition's GDS is merged in. M8 and M9 carry the grid but have no resistance in the platform, which stops the
+# final report's drop analysis (PSM-0021), so the report hook gives them the extraction rules' values.
+export COPY_ENGINE_GDS ?= $(PROJECT_ROOT)/build/copy_engine/results/asap7/copy_engine/eco/6_final.gds
+export ADDITIONAL_GDS = $(COPY_ENGINE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export PRE_FINAL_REPORT_TCL = $(COPY_TOP_FLOW)/final_report.tcl
+
 # A changed hook reruns its own stage and the ones after it.
 copy_top_results = $(WORK_HOME)/results/asap7/copy_top/$(FLOW_VARIANT)
 $(copy_top_results)/1_2_yosys.v: $(COPY_TOP_FLOW)/config.mk $(PROJECT_ROOT)/constraints/copy_top.func.sdc
@@ -83,5 +112,6 @@ $(copy_top_results)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(P
 $(copy_top_results)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL)
 $(copy_top_results)/2_4_floorplan_pdn.odb: $(PDN_TCL)
 $(copy_top_results)/3_3_place_gp.odb: $(COPY_TOP_FLOW)/config.mk $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
-  $(COPY_TOP_FLOW)/release_regions.tcl $(COPY_TOP_FLOW)/port_buffers.tcl
+  $(COPY_TOP_FLOW)/release_regions.tcl $(COPY_TOP_FLOW)/port_buffers.tcl $(COPY_TOP_FLOW)/clock_cells.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 $(copy_top_results)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+$(copy_top_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COPY_TOP_FLOW)/flow.sdc

@@ -1,2 +1,4 @@
 source $::env(COPY_TOP_FLOW)/release_regions.tcl
 source $::env(COPY_TOP_FLOW)/port_buffers.tcl
+source $::env(COPY_TOP_FLOW)/clock_cells.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl

@@ -1,12 +1,6 @@
-# Every flop of the top's own logic becomes its scan twin here, before placement, so that placement and repair see
-# the scan cells' size and delay. SDFH has the same QN output as DFFHQN. The scan enable is wired now, and the scan
-# inputs are stitched by location after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-
-# The shift clock divider and its test_mode synchronizer make the shift clocks, so they stay plain flops on no chain.
-set off_chain {u_clock_control/divider* u_clock_control/u_test_mode_sync/*}
 
 # FLOPS WITHOUT A TWIN
 set others {}
@@ -21,6 +15,11 @@ if {[llength $others]} {
 }
 
 # SWAP
+# The swap comes before placement, so that placement and repair see the scan cells' size and delay. SDFH has the same
+# QN output as DFFHQN. The scan inputs are stitched by location after global placement. Flops that make the shift
+# clocks (SCAN_OFF_CHAIN) stay plain flops on no chain, since shifting them would move the clocks that shift.
+set off_chain [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : {}}]
+set off_chain_count [expr {[info exists ::env(SCAN_OFF_CHAIN_COUNT)] ? $::env(SCAN_OFF_CHAIN_COUNT) : 0}]
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -28,13 +27,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set on_chain 1
-  foreach pattern $off_chain {
-    if {[string match $pattern $name]} {
-      set on_chain 0
-    }
-  }
-  if {!$on_chain} {
+  if {[lsearch -exact [lmap pattern $off_chain {string match $pattern $name}] 1] >= 0} {
     incr kept
     continue
   }
@@ -51,10 +44,13 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-if {$kept != 4} {
-  error "scan replace: expected the two divider flops and the two synchronizer flops off the chains, found $kept"
+if {$kept != $off_chain_count} {
+  error "scan replace: expected $off_chain_count flops off the chains, found $kept"
 }
 puts "Scan replace: $swapped flops swapped to SDFH, $kept left off the chains"
 
-# The clock gates are left free. DONT_USE_CELLS already keeps them at their size, and a held gate stops repair from
-# buffering scan_en, which reaches every gate's SE pin (RSZ-3006).
+# CLOCK GATES
+# The instantiated gates keep their cell and size, since every ICG is on the dont-use list. A dont_touch on them would
+# also stop the resizer from buffering the scan enable net in front of their SE pins (RSZ-3006).
+set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
+puts "Clock gates: [llength $gates]"

@@ -3,13 +3,16 @@ set db [ord::get_db]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # PORTS AND FLOPS
+# A level stitches the chains from SCAN_FIRST_CHAIN up. The ports below it belong to the partitions' chains, which the
+# RTL connects straight through.
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set inputs {}
 set outputs {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && $index >= $first_chain} {
     lappend inputs [list $index $bterm]
   }
-  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && $index >= $first_chain} {
     lappend outputs [list $index $bterm]
   }
 }
@@ -33,17 +36,33 @@ if {$total == 0} {
 }
 
 # ORDER
-# Each chain takes a strip of the core from west to east, rises through the west half of its strip and comes back down
-# through the east half, so that both of its ends sit near the south edge, where its ports are. The partition has one
-# clock, so no chain needs a lockup latch.
+# Each chain takes a strip of the core from west to east, runs away from the ports' edge through the west half of its
+# strip and comes back through the east half, so that both of its ends sit near its ports. The strips hold one shift
+# phase each, so no chain needs a lockup latch.
+set port_side [expr {[info exists ::env(SCAN_PORT_SIDE)] ? $::env(SCAN_PORT_SIDE) : "south"}]
+set outward [expr {$port_side eq "north" ? "-decreasing" : "-increasing"}]
+set inward [expr {$port_side eq "north" ? "-increasing" : "-decreasing"}]
 set flops [lsort -integer -index 0 $flops]
 set ordered {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
   set half [expr {[llength $strip] / 2}]
-  set rising [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set falling [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  lappend ordered [lmap entry [concat $rising $falling] {lindex $entry 2}]
+  set away [lsort -integer $outward -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set back [lsort -integer $inward -index 1 [lrange $strip $half end]]
+  set members [lmap entry [concat $away $back] {lindex $entry 2}]
+
+  # A chain must not end on a synchronizer's first stage, whose output may be metastable in capture. The last flop
+  # that is not one moves to the end.
+  set last [expr {[llength $members] - 1}]
+  while {$last >= 0 && [string match *_sync*/stage_1* [[lindex $members $last] getName]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "scan stitch: chain $chain holds only synchronizer first stages"
+  }
+  set tail [lindex $members $last]
+  set members [concat [lreplace $members $last $last] [list $tail]]
+  lappend ordered $members
 }
 
 # Each port gets a buffer of its own, since every switching port needs one and no earlier step gave these one.
