@@ -27,6 +27,7 @@ $(addprefix engine-,$(ENGINE_TARGETS)): engine-%:
 
 # TOP
 include flow/copy_top.mk
+include flow/checks_scan.mk
 
 # SIGN-OFF
 .PHONY: signoff

@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Every finding below was
 shown with its failing case and is fixed in the specification unless marked
 open. Rows 13 to 17 come from a second review of the same kind, rows 18 to 20
 from the derivations of the specification, rows 21 to 24 from the protocol
-models, and rows 25 to 31 from the first runs of the flow and the testbench.
+models, and rows 25 to 32 from the first runs of the flow and the testbench.
 The last column names the testbench run (``+test=NAME``) or the run record
 that covers each row, and says where neither exists yet.
 
@@ -237,13 +237,17 @@ that covers each row, and says where neither exists yet.
      - A management reset from a random start state lets ``STATUS_POP``
        return a status that no engine wrote.
      - high
-     - The RTL behaves as specified; the fault is in the bench, which decodes
-       the read data of a request that the reset abandoned, rejects the status
-       of a descriptor posted in the reset's first cycle, and rejects a status
-       popped in the first cycles of a core reset. Open in the bench: with
-       ``+seed=N`` added, 8 of 90 reset runs (seeds 1 to 30) still fail on
-       these three faults; the committed seeds pass (bench-2).
-     - ``mgmt_reset``, ``core_reset``, ``resets_together`` (bench-2)
+     - The RTL behaves as specified, and the faults were in the bench. It
+       now ignores the read data of a request that a management reset
+       abandoned, takes the status of a descriptor whose post a reset cut
+       (the descriptor may already have been on offer to an engine), and
+       matches a status popped in a core reset's first cycles as of its
+       ``ack``, judging its detail only when no reset came between the pop
+       and the detail read.
+     - ``mgmt_reset``, ``core_reset``, ``resets_together``, each with
+       ``+seed=1`` to ``+seed=30`` added: none of the 90 runs fails on these
+       faults, against 6 before the fix (bench-3). ``mgmt_reset`` now fails
+       on row 32 alone.
    * - 28
      - Check and pass with 8-byte PI on 4,096-byte sectors gives 0.974 beats
        a cycle on a seed outside the committed set, below the 0.98 bound.
@@ -280,3 +284,16 @@ that covers each row, and says where neither exists yet.
        later. The pick and the queue write then read only local registers.
      - ``workload``, ``errors``, every reset run (status order and loss),
        top-place-3
+   * - 32
+     - A management reset with the status queue full (eight statuses waiting,
+       none popped) and four more descriptors done loses all twelve
+       statuses. Only the eight in the queue may be lost, so four must come
+       back, and software waits for ever on the other four ids. The link
+       stage's status register and the collector's slot, where those four
+       wait, are cleared with the queue.
+     - medium
+     - The link stage's status register and the collector's slot are cleared
+       by a core reset only. A slot holds its status through the queue clear
+       and pushes it when the clear ends.
+     - ``mgmt_reset`` (found there, bench-3; passes after the fix).
+       ``core_reset`` and ``resets_together`` run the same step and pass.

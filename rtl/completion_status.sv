@@ -6,6 +6,7 @@ module completion_status #(
 
   // CORE SIDE
   input  logic                  core_clock,
+  input  logic                  core_reset_n,
   input  logic                  core_queue_clear,
   input  logic [ENGINES-1:0]    status_valid,     // link stage registers
   input  logic [ENGINES*43-1:0] status_data,      // id, code, detail
@@ -41,12 +42,14 @@ module completion_status #(
   // wires from the link stages end in a register and no decision travels back
   // in the same cycle. The take goes back registered: the link stage still
   // shows the loaded status for the cycle the take is on its way, and the slot
-  // refuses that engine in that cycle.
+  // refuses that engine in that cycle. A slot keeps its status through a
+  // queue clear and pushes it once the clear ends, so that a management reset
+  // loses only the statuses already in the queue.
   for (genvar e = 0; e < ENGINES; e++) begin : slot
     assign load[e] = status_valid[e] && !slot_valid[e] && !take_sent[e];
 
     always_ff @(posedge core_clock) begin
-      if (core_queue_clear) begin
+      if (!core_reset_n) begin
         slot_valid[e] <= 1'b0;
         take_sent[e] <= 1'b0;
       end else begin

@@ -207,6 +207,7 @@ module copy_top
   ) u_completion_status (
     .scan_en          (scan_en),
     .core_clock       (core_clock),
+    .core_reset_n     (core_reset_n),
     .core_queue_clear (core_queue_clear),
     .status_valid     (status_valid),
     .status_data      (status_data),

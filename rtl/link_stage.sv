@@ -3,7 +3,7 @@ module link_stage (
   input  logic         clock,
   input  logic         reset_n,          // engine reset pipeline flop
   input  logic         reset_n_early,    // its input, one cycle ahead
-  input  logic         queue_clear,      // core side of the status queue
+  input  logic         queue_clear,      // core side of the status queue, for the checks
   input  logic         scan_en,
 
   // FABRIC READ PORT
@@ -141,7 +141,7 @@ module link_stage (
   assign status_valid_next = status_transfer | (status_valid & !status_take);
 
   always_ff @(posedge clock) begin
-    if (!reset_n || queue_clear) begin
+    if (!reset_n) begin
       status_valid <= 1'b0;
       sts_ready <= 1'b0;
     end else begin

@@ -128,6 +128,7 @@ package bench_pkg;
     bit              posted = 1'b0;       // DESC_POST acknowledged
     realtime         post_time;
     bit              killed = 1'b0;       // lost to a core reset
+    realtime         killed_time;         // release of that reset
     bit              uncertain = 1'b0;    // its status may be lost to a reset
     bit              finished = 1'b0;
 
@@ -400,17 +401,20 @@ package bench_pkg;
       end
     endfunction
 
-    static function automatic job_record find_job(logic [7:0] id);
+    // A descriptor whose post a reset cut may have reached an engine, so its status is taken like any other. One
+    // that a core reset ended still owns a status popped before that reset's release.
+    static function automatic job_record find_job(logic [7:0] id, realtime popped_at);
       foreach (jobs[index]) begin
-        if (jobs[index].posted && jobs[index].descriptor.id == id && !jobs[index].status_seen && !jobs[index].killed)
+        if ((jobs[index].posted || jobs[index].uncertain) && jobs[index].descriptor.id == id &&
+            !jobs[index].status_seen && (!jobs[index].killed || popped_at < jobs[index].killed_time))
           return jobs[index];
       end
       return null;
     endfunction
 
-    static function automatic void take_status(int engine, logic [2:0] code, logic [7:0] id, logic [31:0] detail);
+    static function automatic job_record take_status(int engine, logic [2:0] code, logic [7:0] id, realtime popped_at);
       job_record job;
-      job = find_job(id);
+      job = find_job(id, popped_at);
       if (job == null) begin
         foreach (jobs[index])
           if (jobs[index].killed && jobs[index].descriptor.id == id)
@@ -421,11 +425,10 @@ package bench_pkg;
         else
           fail($sformatf("status for id %0d from engine %0d (code %0d) matches no descriptor in flight", id, engine,
                          code));
-        return;
+        return null;
       end
       job.status_seen = 1'b1;
       job.status_code = code;
-      job.status_detail = detail;
       job.status_engine = engine;
       job.status_cycle = cycle;
       if (job.engine >= 0 && job.engine != engine)
@@ -434,9 +437,9 @@ package bench_pkg;
       if (job.pinned_engine >= 0 && job.pinned_engine != engine)
         fail($sformatf("%0s ran on engine %0d, the enable mask allowed only engine %0d", job.name(), engine,
                        job.pinned_engine));
-      if (code != job.expected_code || detail != job.expected_detail)
-        fail($sformatf("status of %0s: code %0d detail %0d, expected code %0d detail %0d", job.name(), code, detail,
-                       job.expected_code, job.expected_detail));
+      if (code != job.expected_code)
+        fail($sformatf("status of %0s: code %0d, expected code %0d detail %0d", job.name(), code, job.expected_code,
+                       job.expected_detail));
       foreach (jobs[index]) begin
         if (jobs[index] != job && jobs[index].engine == engine && !jobs[index].status_seen && !jobs[index].killed &&
             !jobs[index].uncertain && jobs[index].first_read_cycle >= 0 &&
@@ -444,6 +447,14 @@ package bench_pkg;
           fail($sformatf("engine %0d returned the status of %0s before that of %0s, which it started first", engine,
                          job.name(), jobs[index].name()));
       end
+      return job;
+    endfunction
+
+    static function automatic void check_detail(job_record job, logic [31:0] detail);
+      job.status_detail = detail;
+      if (detail != job.expected_detail)
+        fail($sformatf("status of %0s: code %0d detail %0d, expected code %0d detail %0d", job.name(), job.status_code,
+                       detail, job.expected_code, job.expected_detail));
     endfunction
 
     static function automatic void first_missing(job_record job);

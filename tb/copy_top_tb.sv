@@ -204,16 +204,26 @@ module copy_top_tb;
     bit          done = 1'b0;
     bit          aborted = 1'b0;
     bit          skipped = 1'b0;
+    realtime     acknowledged;        // the edge that sampled ack
   endclass
 
   register_request register_requests [$];
   bit              access_aborted = 1'b0;
   bit              access_skipped = 1'b0;
+  realtime         access_time;
   int              mgmt_reset_count = 0;
+  int              core_reset_count = 0;
   int              any_reset_count = 0;
+  realtime         core_release_time = 0.0;
 
   always @(negedge mgmt_rst_n)
     mgmt_reset_count++;
+
+  always @(negedge core_rst_n)
+    core_reset_count++;
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
 
   always @(negedge mgmt_rst_n or negedge core_rst_n)
     any_reset_count++;
@@ -260,6 +270,7 @@ module copy_top_tb;
         @(posedge mgmt_clk);
         if (reg_ack === 1'b1) begin
           request.read_data = reg_rdata;
+          request.acknowledged = $realtime;
           break;
         end
         if (mgmt_rst_n !== 1'b1 && !request.hold_through_reset) begin
@@ -295,6 +306,7 @@ module copy_top_tb;
     read_data = request.read_data;
     access_aborted = request.aborted;
     access_skipped = request.skipped;
+    access_time = request.acknowledged;
     if (request.aborted)
       while (mgmt_rst_n !== 1'b1)
         @(negedge mgmt_clk);
@@ -426,11 +438,13 @@ module copy_top_tb;
   // since it may have reached the queue, so it is never posted twice.
   task automatic post_job(input job_record job);
     int          resets;
+    int          core_resets;
     logic [31:0] ignored;
     job.descriptor.id = free_id();
     jobs.push_back(job);
     forever begin
       resets = mgmt_reset_count;
+      core_resets = core_reset_count;
       stage_descriptor(job.descriptor, resets);
       if (access_aborted || mgmt_reset_count != resets) begin
         forget_shadow();
@@ -446,21 +460,39 @@ module copy_top_tb;
         return;
       end
       job.posted = 1'b1;
-      job.post_time = $realtime;
+      job.post_time = access_time;
       last_movement = cycle;
+
+      // A post acknowledged in a core reset's first cycles, before the port withholds ack, is dropped with the
+      // queue, and the release may have come before this task saw the ack
+      if (core_reset_count != core_resets && access_time < core_release_time) begin
+        job.killed = 1'b1;
+        job.killed_time = core_release_time;
+      end
       return;
     end
   endtask
 
+  // A read that a management reset abandoned returned nothing. The status is matched as of its pop's ack, since a
+  // core reset releasing meanwhile ends its descriptor only from then on. Its detail is judged only with no reset
+  // since the pop, because a core reset withholds STATUS_DETAIL until the queues are rebuilt and a management reset
+  // clears it.
   task automatic pop_status(output bit popped);
     logic [31:0] word;
     logic [31:0] detail;
+    int          resets;
+    realtime     popped_at;
+    job_record   job;
+    resets = any_reset_count;
     read_register(STATUS_POP, word);
-    popped = word[31];
+    popped = word[31] && !access_aborted;
     if (!popped)
       return;
+    popped_at = access_time;
     read_register(STATUS_DETAIL, detail);
-    host::take_status(int'(word[26:24]), word[18:16], word[7:0], detail);
+    job = host::take_status(int'(word[26:24]), word[18:16], word[7:0], popped_at);
+    if (job != null && !access_aborted && resets == any_reset_count)
+      host::check_detail(job, detail);
   endtask
 
   // A descriptor is judged once its status is in and its bytes are, or a margin after an error status
@@ -728,9 +760,10 @@ module copy_top_tb;
     foreach (jobs[index]) begin
       if (!(jobs[index].posted || jobs[index].uncertain) || jobs[index].finished)
         continue;
-      if (core)
+      if (core) begin
         jobs[index].killed = 1'b1;
-      else if (!jobs[index].status_seen)
+        jobs[index].killed_time = $realtime;
+      end else if (!jobs[index].status_seen)
         jobs[index].uncertain = 1'b1;
     end
     if (mgmt)
@@ -1515,10 +1548,60 @@ module copy_top_tb;
     settle_after_reset(20000.0);
   endtask
 
+  // A reset with the status queue full and more statuses done behind it. A management reset loses only the eight
+  // statuses in the queue, so every other descriptor's status must still come, and a core reset loses them all.
+  task automatic reset_with_status_queue_full(bit core, bit mgmt);
+    logic [31:0] word;
+    job_record   job;
+    job_record   batch [$];
+    realtime     deadline;
+    int          returned;
+    pause_service();
+    fabric_plain(20, 60);
+
+    for (int index = 0; index < 2 * ENGINES; index++) begin
+      job = host::small_job();
+      host::expect_result(job);
+      deadline = $realtime + 10000.0;
+      forever begin
+        read_register(STATUS, word);
+        if (word[20:16] != 0 || $realtime > deadline)
+          break;
+      end
+      post_job(job);
+      batch.push_back(job);
+    end
+
+    foreach (batch[index])
+      wait_written(batch[index], 10000.0);
+    #(500.0);
+    read_register(STATUS, word);
+    $display("%0s with the status queue full: %0d descriptors written, STATUS %h", reset_name(core, mgmt),
+             batch.size(), word);
+    if (word[28:24] != 8)
+      fail($sformatf("STATUS shows %0d statuses waiting with %0d descriptors written and none popped, 8 expected",
+                     word[28:24], batch.size()));
+
+    reset_pulse(core, mgmt, RESET_LENGTH);
+    check_reset_seen(reset_name(core, mgmt));
+    wait_idle(20000.0);
+    returned = 0;
+    foreach (batch[index])
+      if (batch[index].status_seen)
+        returned++;
+    $display("%0s with the status queue full: %0d of %0d statuses came back", reset_name(core, mgmt), returned,
+             batch.size());
+    if (!core && returned != batch.size() - 8)
+      fail($sformatf("%0d of %0d statuses came back after a management reset with 8 in the full status queue, %0d expected",
+                     returned, batch.size(), batch.size() - 8));
+    settle_after_reset(20000.0);
+  endtask
+
   task automatic test_resets(bit core, bit mgmt);
     finished_at_start = finished_jobs;
     reset_in_traffic(core, mgmt);
     reset_racing_traffic(core, mgmt);
+    reset_with_status_queue_full(core, mgmt);
     if (core && !mgmt)
       long_core_reset();
     if (mgmt && !core)
