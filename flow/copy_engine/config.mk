@@ -70,6 +70,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COPY_ENGINE_FLOW)/global_route.tcl
 # Hold is repaired at the slow and fast corners with 6 ps to spare, since hold inside the partition reads 4 to 6 ps
 # worse in flat timing of the whole block.
 export HOLD_SLACK_MARGIN = 6
+export ECO_HOLD_MARGIN = 3
 
 # A changed hook or constraint reruns its own stage and the ones after it. The flow's constraint file sources the
 # functional one and its port constraints, which are read again where synthesis writes the database.

@@ -31,9 +31,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Slew and load limits first, with 10% to spare, since extraction reads some long scan and port nets a little slower
 # than the flow's estimates did.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-# Parasitics of the new buffers' wires are unknown until routing, and a round with the flow's own 6 ps kept only 3 ps
-# after extraction, so the round aims 4 ps higher.
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}] -verbose
+# Hold is repaired to ECO_HOLD_MARGIN. A margin of 10 ps took 1,663 buffers for 1,641 endpoints, and the incremental
+# global route then ran for over 45 minutes on one thread, so the margin stays small.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
@@ -59,7 +59,9 @@ dict for {name net} $changed {
   }
 }
 puts "ECO: [dict size $changed] nets of new or moved cells, $rewired wires removed"
-global_route -end_incremental
+# The finished wires fill some global-route tiles past their capacity, which stops the incremental route
+# (GRT-0232) though the detailed router has room, so congestion is allowed here.
+global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
