@@ -28,6 +28,7 @@ $(addprefix engine-,$(ENGINE_TARGETS)): engine-%:
 # TOP
 include flow/copy_top.mk
 include flow/checks_scan.mk
+include flow/checks_own.mk
 
 # SIGN-OFF
 .PHONY: signoff

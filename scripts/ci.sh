@@ -32,7 +32,7 @@ function_group() {
   step lock signoff lock
   step top_bench verdict signoff/copy_top.toml --only lock,design,bench --out "$OUT/top_bench" -j 4
   step engine_bench verdict signoff/copy_engine.toml --only lock,design,bench --out "$OUT/engine_bench" -j 4
-  step mutants verdict signoff/copy_top.toml --only mutants --out "$OUT/mutants" -j 4
+  step coverage_mutants verdict signoff/copy_top.toml --only coverage,mutants --out "$OUT/coverage_mutants" -j 4
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP'S SYNTHESIS ON ITS EARLY VIEWS

@@ -51,6 +51,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The detailed router finds scan enable pins of untouched flops without an access point next to the new cells
+# (DRT-1231, at u_descriptor_control and then u_write_builder in two rounds). The scan enable tree is routed again
+# whole: every net that reaches a scan enable pin loses its wires too.
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set changed [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
 set rewired 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
