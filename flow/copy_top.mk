@@ -35,12 +35,17 @@ copy_top-place:
 	$(COPY_TOP_ORFS) place
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
+# The scan and register nets from the north edge's centre cross the middle north partition on M7 alone, and global
+# routing keeps about 10,000 tiles overflowed there (top-route-1). The route goes on with that congestion and with
+# ten detailed-route iterations, so that the layout and its sign-off show where it fails; the pins' side is the fix.
+COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+  DETAILED_ROUTE_END_ITERATION=10
 copy_top-grt:
-	$(COPY_TOP_ORFS) grt
+	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) grt
 copy_top-route:
-	$(COPY_TOP_ORFS) route
+	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) route
 copy_top-final:
-	$(COPY_TOP_ORFS) finish
+	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) finish
 
 # EARLY PARTITION VIEWS
 # One corner a session, in the partition's own flow setup.

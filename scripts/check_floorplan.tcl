@@ -8,17 +8,8 @@ foreach name {CHECK_DATABASE CHECK_CONFIG CHECK_SYNTH_STAT CHECK_SYNTH_NETLIST} 
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set failures 0
 
-proc verdict {ok target detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $target: $detail"
-  } else {
-    puts "FAIL $target: $detail"
-    incr failures
-  }
-}
+source scripts/verdict.tcl
 
 proc microns {value} {
   global micron

@@ -17,19 +17,7 @@ read_corner_libraries slow
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set failures 0
-
-proc verdict {ok target detail} {
-  global failures
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $target: $detail"
-  if {!$ok} {
-    incr failures
-  }
-}
-
-proc first {items {count 5}} {
-  return [expr {[llength $items] ? ": [join [lrange $items 0 [expr {$count - 1}]] {, }][expr {[llength $items] > $count ? ", ..." : ""}]" : ""}]
-}
+source scripts/verdict.tcl
 
 # CONSTRAINTS THAT MATCH NOTHING
 # While the constraints are read, every pattern of an object query must match, so that a renamed port, pin or cell

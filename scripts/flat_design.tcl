@@ -63,3 +63,13 @@ proc read_flat_design {corner mode} {
   set_propagated_clock [all_clocks]
   return $engines
 }
+
+# The level that holds an instance or pin: one of the partition instances, or the top
+proc level_of {name engines} {
+  foreach engine $engines {
+    if {[string match $engine/* $name]} {
+      return $engine
+    }
+  }
+  return top
+}

@@ -10,15 +10,6 @@ set label "$mode $corner"
 
 # ENDPOINT SLACK BY LEVEL
 # Every timing endpoint counts for the level that holds it. Slack is in ps, and an unconstrained endpoint has none.
-proc level_of {name engines} {
-  foreach engine $engines {
-    if {[string match $engine/* $name]} {
-      return $engine
-    }
-  }
-  return top
-}
-
 set levels [concat top $engines]
 foreach level $levels {
   foreach check {max min} {

@@ -12,15 +12,6 @@ set label "$mode $corner"
 # Each register's arrival is the mean of its early and late arrival, derates included, as in the partition's own skew
 # check. Registers are grouped by clock, since the shift phases are a quarter period apart by design, and by level.
 # Staging macros are no registers and are left out.
-proc level_of {name engines} {
-  foreach engine $engines {
-    if {[string match $engine/* $name]} {
-      return $engine
-    }
-  }
-  return top
-}
-
 set arrivals [dict create]
 set macros 0
 set unclocked 0

@@ -19,19 +19,7 @@ set synchronizer_first [expr {[info exists ::env(CHAINS_SYNCHRONIZER_FIRST)] ? $
 
 read_db $::env(CHAINS_DATABASE)
 set block [ord::get_db_block]
-set failures 0
-
-proc verdict {ok target detail} {
-  global failures
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $target: $detail"
-  if {!$ok} {
-    incr failures
-  }
-}
-
-proc first {items {count 5}} {
-  return [expr {[llength $items] ? ": [join [lrange $items 0 [expr {$count - 1}]] {, }][expr {[llength $items] > $count ? ", ..." : ""}]" : ""}]
-}
+source scripts/verdict.tcl
 
 # CELL KINDS
 proc cell_kind {inst} {

@@ -1,0 +1,42 @@
+RTL freeze
+==========
+
+The RTL is frozen at the commit "Keep statuses waiting ahead of the queue
+through a management reset; fix the bench's reset faults; add the chain map,
+scan shift and four-state reset simulations". Every later change to ``rtl/``
+must name the report, review row or failing test that calls for it.
+
+The last changes before the freeze, each tied to its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+   * - Status slot per engine in ``completion_status``, take returned from a
+       register
+     - top-place-2, status path at -441.5 ps after placement (design review
+       row 31)
+   * - Status register of the link stage and the slot cleared by a core reset
+       only
+     - ``mgmt_reset`` failing with the status queue full at the reset (bench-3,
+       design review row 32)
+
+At the freeze, under ``signoff run signoff/copy_top.toml --only
+lock,design,bench,coverage,mutants`` (bench-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, eleven runs
+     - pass, ``link_beats_per_cycle`` 0.9997
+   * - Coverage
+     - 100% of lines (1,300) and 100% of branches (510), with two reasoned
+       exclusions in ``source_realigner``
+   * - Mutants
+     - 28 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
+
+Coverage runs in the landing checks from the freeze on, together with the
+mutants.
