@@ -15,6 +15,9 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE)'
 RESULTS = $(WORK)/results/asap7/copy_engine/base
 ECO_RESULTS = $(WORK)/results/asap7/copy_engine/eco
+# The routed database that the top and sign-off take. The hold ECO does not route clean yet (see make eco), so the
+# hand-off is the flow's own final database.
+HANDOFF = $(RESULTS)
 REPORTS = $(WORK)/reports/asap7/copy_engine/base
 OPENROAD = taskset -c $(CPUS) openroad -no_splash -no_init -threads $(THREADS) -exit
 LIBERTY_COPIES = $(WORK)/liberty
@@ -64,7 +67,8 @@ place-image:
 
 # ECO
 # Hold repair on the routed database with its extracted parasitics, in a flow variant of its own, which then gets the
-# final report and GDS. Its results are the hand-off.
+# final report and GDS. Its detailed route stops on pins of untouched cells without an access point beside the new
+# buffers (DRT-1231, three rounds on three different pins), so it is not yet part of the hand-off.
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
@@ -76,30 +80,30 @@ eco:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # ROUTED CHECKS AND VIEWS
-# These read the hand-off database and its extracted parasitics, after make eco.
+# These read the hand-off database and its extracted parasitics, after make final.
 .PHONY: skew slvt-share utilization views routed-image
 skew:
 	cd $(ROOT) && status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
-	  SKEW_DATABASE=$(ECO_RESULTS)/6_final.odb SKEW_PARASITICS=$(ECO_RESULTS)/6_final.spef SKEW_CORNER=$$corner SKEW_MODE=$$mode \
+	  SKEW_DATABASE=$(HANDOFF)/6_final.odb SKEW_PARASITICS=$(HANDOFF)/6_final.spef SKEW_CORNER=$$corner SKEW_MODE=$$mode \
 	    LIBERTY_COPIES=$(LIBERTY_COPIES) $(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; done; exit $$status
 
 slvt-share:
-	cd $(ROOT) && SHARE_DATABASE=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	cd $(ROOT) && SHARE_DATABASE=$(HANDOFF)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
 
 utilization:
-	cd $(ROOT) && UTILIZATION_DATABASE=$(ECO_RESULTS)/6_final.odb UTILIZATION_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+	cd $(ROOT) && UTILIZATION_DATABASE=$(HANDOFF)/6_final.odb UTILIZATION_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 	  UTILIZATION_CONFIG=flow/copy_engine/config.mk $(OPENROAD) scripts/partition_utilization.tcl
 
 # One corner a session, so that each view keeps its own corner's delays.
 views:
 	cd $(ROOT) && for corner in $(CORNERS); do \
-	  VIEW_DATABASE=$(ECO_RESULTS)/6_final.odb VIEW_PARASITICS=$(ECO_RESULTS)/6_final.spef VIEW_CORNER=$$corner \
+	  VIEW_DATABASE=$(HANDOFF)/6_final.odb VIEW_PARASITICS=$(HANDOFF)/6_final.spef VIEW_CORNER=$$corner \
 	    VIEWS_DIR=$(VIEWS) LIBERTY_COPIES=$(LIBERTY_COPIES) $(OPENROAD) scripts/write_views.tcl || exit 1; \
 	done
 
 routed-image:
-	cd $(ROOT) && IMAGE_DATABASE=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=$(ROOT)/build/flow/copy_engine_routed.png IMAGE_WIRES=1 \
+	cd $(ROOT) && IMAGE_DATABASE=$(HANDOFF)/6_final.odb IMAGE_FILE=$(ROOT)/build/flow/copy_engine_routed.png IMAGE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/placed_image.tcl
 
 .PHONY: clean

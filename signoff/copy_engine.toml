@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/copy_engine/results/asap7/copy_engine/base/1_2_yosys.v"
-odb = "build/copy_engine/results/asap7/copy_engine/eco/6_final.odb"
-gds = "build/copy_engine/results/asap7/copy_engine/eco/6_final.gds"
+odb = "build/copy_engine/results/asap7/copy_engine/base/6_final.odb"
+gds = "build/copy_engine/results/asap7/copy_engine/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -35,3 +35,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
+
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition's interface, but nothing inside reads it: the clock gates take their test enable from scan_en, and the top holds the root gate open in test mode"
