@@ -33,7 +33,9 @@ proc scan_load {net} {
   return {"" {}}
 }
 
-# The buffer input on a flop's output net that leads to a scan output port
+# The buffer input on a flop's output net that leads to a scan output port through buffers that drive nothing else.
+# Only such a buffer may take a new last flop: a buffer on the way that also drives logic keeps its input, since
+# moving it moves that logic to the new flop too.
 proc port_load {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -41,11 +43,33 @@ proc port_load {net} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    if {[llength [$output getBTerms]] || [port_load $output] ne ""} {
+    if {[port_only $output]} {
       return $iterm
+    }
+    set deeper [port_load $output]
+    if {$deeper ne ""} {
+      return $deeper
     }
   }
   return ""
+}
+
+# Whether a net reaches a scan output port and nothing else, directly or through buffers
+proc port_only {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return [expr {[llength $loads] == 0}]
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set inst [[lindex $loads 0] getInst]
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [port_only [[$inst findITerm Y] getNet]]}]
 }
 
 # CHAINS AS STITCHED
