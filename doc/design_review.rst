@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Every finding below was
 shown with its failing case and is fixed in the specification unless marked
 open. Rows 13 to 17 come from a second review of the same kind, rows 18 to 20
 from the derivations of the specification, rows 21 to 24 from the protocol
-models, and rows 25 to 32 from the first runs of the flow and the testbench.
+models, and rows 25 to 38 from the first runs of the flow and the testbench.
 The last column names the testbench run (``+test=NAME``) or the run record
 that covers each row, and says where neither exists yet.
 
@@ -297,3 +297,74 @@ that covers each row, and says where neither exists yet.
        and pushes it when the clear ends.
      - ``mgmt_reset`` (found there, bench-3; passes after the fix).
        ``core_reset`` and ``resets_together`` run the same step and pass.
+   * - 33
+     - The scan reorder after the partition's clock tree moves the input of
+       the buffer that leads to a chain's scan output. On chain 0 that buffer
+       also fed logic, so ``u_completion_ingress/lookup_be[26]`` took its data
+       from ``tag_left[16][1]`` instead of ``rd_be_q[26]`` in the routed
+       partition. Equivalence names the register, and the workload fails on
+       the final netlist.
+     - high
+     - Fixed in the flow: only a buffer whose output reaches the port and
+       nothing else may take the new last flop. On the placed partition the
+       rule changes exactly chain 0's exit. Open in the layout: the partition
+       must be rebuilt from its clock tree.
+     - engine-route-1 (found there by the sign-off command's equiv and power
+       checks)
+   * - 34
+     - The hold ECO on the routed partition stops in detailed routing on a pin
+       of an untouched cell beside a new buffer without an access point
+       (DRT-1231): twice on scan enable pins, then, with the scan enable tree
+       routed again, on a data pin.
+     - medium
+     - Open. The hand-off is the flow's own final database, with 18 fast-corner
+       hold misses of at most 8.0 ps. Next: hold margin at the global route
+       stage, so that no ECO is needed, or an ECO that routes every signal
+       net again from its guides.
+     - engine-route-1
+   * - 35
+     - The top's scan and register nets run from the centre of the north edge
+       across the middle north partition on M7 alone, and global routing
+       leaves about 10,000 tiles overflowed there and at the partition edges.
+     - high
+     - Open. The test and register ports move to the spine's ends or the
+       channels, or the top may route on M8 over the partitions. The route
+       goes on with the congestion allowed, to show where it fails.
+     - top-route-1
+   * - 36
+     - After the top's tree and its repair (top-cts-1), setup misses by
+       253.5 ps on 2,459 endpoints. The worst are clock gate enables: each
+       partition's root gate stands at its clock pin, where the clock arrives
+       about 320 ps before the registers inside, while the enable comes from a
+       register at the top's register latency. Paths from a partition to a
+       link stage in the far end column (engine 1 to the east write links,
+       the west read links to engine 5) also cross the die in 45% of the
+       period.
+     - high
+     - Open. The root gates' enable registers are to be clocked ahead of the
+       tree, at the gate's own clock. The far links need a second register or
+       link stages placed by engine, which changes the link latency that the
+       credit loop and the RTL assertions fix.
+     - top-cts-1
+   * - 37
+     - The top's chains join core-clock and management-clock flops. In shift
+       mode both trees carry ``shift_clk_0``, but the management tree arrives
+       about 600 ps before the core tree, so the hold repair after the tree
+       leaves shift hold misses of up to 830 ps (at a status slot's scan
+       input) after 10,585 hold buffers.
+     - high
+     - Open. The management tree is to be delayed to the core tree's
+       latency, or its flops stitched into chains of their own.
+     - top-cts-1
+   * - 38
+     - The descriptor staging registers and ``STATUS_DETAIL`` have no reset,
+       while the interface gives them a reset value of 0. From a random start
+       the ``idle`` run reads random values from ``DESC_SOURCE_LOW`` to
+       ``DESC_REMAP_HIGH`` after reset, on the synthesized and the final
+       netlist.
+     - medium
+     - The registers are reset: their clock gates open while the management
+       reset is asserted, and the reset loads zeros.
+     - ``idle`` from random starts (found by the sign-off command's gate-level
+       runs, engine-route-1; passes on RTL with ``+verilator+rand+reset+2``
+       and three seeds)

@@ -187,51 +187,57 @@ module register_port
 
   // DESCRIPTOR STAGING
 
+  // The staging registers and the status detail read 0 after a reset. Their
+  // gates open while the reset is asserted, and the reset loads zeros.
+  logic [31:0] load_data;
+
+  assign load_data = reset_n ? write_data : 32'd0;
+
   gated_register #(.WIDTH(32)) u_source_low (
     .clock    (clock),
-    .enable   (write_strobe && address == DESC_SOURCE_LOW),
+    .enable   ((write_strobe && address == DESC_SOURCE_LOW) || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (write_data),
+    .data_in  (load_data),
     .data_out (source_low)
   );
 
   gated_register #(.WIDTH(32)) u_source_high (
     .clock    (clock),
-    .enable   (write_strobe && address == DESC_SOURCE_HIGH),
+    .enable   ((write_strobe && address == DESC_SOURCE_HIGH) || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (write_data),
+    .data_in  (load_data),
     .data_out (source_high)
   );
 
   gated_register #(.WIDTH(32)) u_destination_low (
     .clock    (clock),
-    .enable   (write_strobe && address == DESC_DESTINATION_LOW),
+    .enable   ((write_strobe && address == DESC_DESTINATION_LOW) || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (write_data),
+    .data_in  (load_data),
     .data_out (destination_low)
   );
 
   gated_register #(.WIDTH(32)) u_destination_high (
     .clock    (clock),
-    .enable   (write_strobe && address == DESC_DESTINATION_HIGH),
+    .enable   ((write_strobe && address == DESC_DESTINATION_HIGH) || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (write_data),
+    .data_in  (load_data),
     .data_out (destination_high)
   );
 
   gated_register #(.WIDTH(32)) u_reference_low (
     .clock    (clock),
-    .enable   (write_strobe && address == DESC_REFERENCE_LOW),
+    .enable   ((write_strobe && address == DESC_REFERENCE_LOW) || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (write_data),
+    .data_in  (load_data),
     .data_out (reference_low)
   );
 
   gated_register #(.WIDTH(32)) u_remap_low (
     .clock    (clock),
-    .enable   (write_strobe && address == DESC_REMAP_LOW),
+    .enable   ((write_strobe && address == DESC_REMAP_LOW) || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (write_data),
+    .data_in  (load_data),
     .data_out (remap_low)
   );
 
@@ -245,18 +251,28 @@ module register_port
   end
 
   always_ff @(posedge clock) begin
-    if (write_strobe && address == DESC_CONTROL) begin
-      operation <= write_data[1:0];
-      pi_format <= write_data[2];
-      sector_size <= write_data[3];
-      id <= write_data[15:8];
-      application_tag <= write_data[31:16];
-    end
-    if (write_strobe && address == DESC_REFERENCE_HIGH) begin
-      reference_high <= write_data[15:0];
-    end
-    if (write_strobe && address == DESC_REMAP_HIGH) begin
-      remap_high <= write_data[15:0];
+    if (!reset_n) begin
+      operation <= 2'd0;
+      pi_format <= 1'b0;
+      sector_size <= 1'b0;
+      id <= 8'd0;
+      application_tag <= 16'd0;
+      reference_high <= 16'd0;
+      remap_high <= 16'd0;
+    end else begin
+      if (write_strobe && address == DESC_CONTROL) begin
+        operation <= write_data[1:0];
+        pi_format <= write_data[2];
+        sector_size <= write_data[3];
+        id <= write_data[15:8];
+        application_tag <= write_data[31:16];
+      end
+      if (write_strobe && address == DESC_REFERENCE_HIGH) begin
+        reference_high <= write_data[15:0];
+      end
+      if (write_strobe && address == DESC_REMAP_HIGH) begin
+        remap_high <= write_data[15:0];
+      end
     end
   end
 
@@ -279,9 +295,9 @@ module register_port
 
   gated_register #(.WIDTH(32)) u_status_detail (
     .clock    (clock),
-    .enable   (status_pop),
+    .enable   (status_pop || !reset_n),
     .scan_en  (scan_en),
-    .data_in  (status_head[31:0]),
+    .data_in  (reset_n ? status_head[31:0] : 32'd0),
     .data_out (status_detail)
   );
 

@@ -40,3 +40,15 @@ lock,design,bench,coverage,mutants`` (bench-4):
 
 Coverage runs in the landing checks from the freeze on, together with the
 mutants.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+   * - Descriptor staging registers and ``STATUS_DETAIL`` reset to 0 in
+       ``register_port``
+     - gate-level ``idle`` runs from random starts read random values after
+       reset (engine-route-1, design review row 38)
