@@ -35,5 +35,8 @@ include flow/checks_own.mk
 signoff:
 	$(MAKE) engine-final engine-views
 	$(MAKE) copy_top-final
-	signoff run signoff/copy_engine.toml
-	signoff run signoff/copy_top.toml
+	status=0; \
+	for config in copy_engine copy_engine_shift copy_top copy_top_shift; do signoff run signoff/$$config.toml || status=1; done; \
+	for check in scan-chains scan-shift reset-four-state flat-timing hierarchy-skew clock-slew idle-power; do $(MAKE) $$check || status=1; done; \
+	for check in skew slvt-share utilization; do $(MAKE) -f flow/Makefile $$check || status=1; done; \
+	exit $$status

@@ -962,36 +962,33 @@ Results so far
    * - Check
      - Result
      - Run
-   * - Bench, all eleven runs on their committed seeds
+   * - Bench, all eleven runs, and the reset runs over seeds 1 to 30
      - pass
-     - bench-1
+     - bench-3, bench-4
    * - ``workload``, ``link_beats_per_cycle``
-     - 0.9834 (goal 0.98), fabric round trip 120 to 150 cycles
-     - bench-1
-   * - ``operations``, check and pass with 8-byte PI on 4,096-byte sectors,
-       on a seed outside the committed set
-     - 0.974, below the bound. Open.
-     - bench-1
-   * - ``mgmt_reset`` from a random start state
-     - a status popped that no engine wrote. Open, being fixed in the RTL.
-     - bench-1
+     - 0.9997 (goal 0.98)
+     - bench-4
+   * - Coverage and mutants at the RTL freeze
+     - 100% of lines and branches; 28 of 30 and 19 of 20 caught
+     - bench-4
    * - Protocol models
      - pass, figures below
      - model-1
-   * - Partition placement at SS, ideal clock
-     - WNS +38.9 ps, TNS 0, SLVT 20.1%. An estimate, since the staging macro
-       has a typical view only.
-     - engine-place-1
-   * - Partition clock tree trial
-     - 172 ps skew against 80 ps, not a sign-off figure
-     - engine-cts-trial-1
+   * - Partition, routed, under the sign-off command
+     - setup +12.8 ps, hold -8.0 ps at FF, skew 51.8 ps, no DRC or router
+       violation; fails equivalence and the gate-level runs on a scan reorder
+       fault of the flow (design review row 33)
+     - engine-route-1
    * - Four-state reset simulation, scan shift simulation through every chain
-     - not yet written
-     -
-   * - Routing, sign-off of either level, power and IR drop, the top's
-       placement with six engines
-     - not yet run
-     -
+     - pass (the whole block's chains on the top's placement only)
+     - scan-sim-1
+   * - Top, clock tree
+     - setup -253.5 ps, hold -830.3 ps after repair (design review rows 36
+       and 37)
+     - top-cts-1
+   * - Top routing, sign-off of the top, IR drop, flat timing
+     - not yet run: the top's global route overflows (design review row 35)
+     - top-route-1
 
 Protocol models
 ---------------

@@ -4,10 +4,9 @@ SCAN_CPUS ?= 12-13
 SCAN_LEVELS ?= copy_engine copy_top
 
 # DATABASES AND NETLISTS
-# The partition's newest final database, the hold ECO's once it is written, with the netlist beside it.
+# The partition's hand-off is the flow's own final database (see make eco in flow/Makefile).
 SCAN_ENGINE_RESULTS ?= $(SCAN_ROOT)/build/copy_engine/results/asap7/copy_engine
-SCAN_ENGINE_FINALS = $(wildcard $(SCAN_ENGINE_RESULTS)/eco/6_final.odb $(SCAN_ENGINE_RESULTS)/base/6_final.odb)
-SCAN_ENGINE_DIR ?= $(dir $(firstword $(if $(SCAN_ENGINE_FINALS),$(shell ls -t $(SCAN_ENGINE_FINALS)),$(SCAN_ENGINE_RESULTS)/base/)))
+SCAN_ENGINE_DIR ?= $(SCAN_ENGINE_RESULTS)/base/
 SCAN_ENGINE_DATABASE ?= $(SCAN_ENGINE_DIR)6_final.odb
 SCAN_ENGINE_NETLIST ?= $(SCAN_ENGINE_DIR)6_final.v
 SCAN_TOP_RESULTS ?= $(SCAN_ROOT)/build/copy_top/results/asap7/copy_top/base

@@ -119,3 +119,83 @@ measure the figure.
      - \-
      - \-
      - top-place-2.rst
+   * - top-place-3
+     - copy_top
+     - global and detailed placement
+     - -70.8
+     - -987.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-place-3.rst
+   * - bench-3
+     - copy_top
+     - RTL bench, reset runs over 30 seeds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench-3.rst
+   * - scan-sim-1
+     - copy_engine
+     - scan map and shift simulation, routed netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - scan-sim-1.rst
+   * - own-checks-1
+     - both
+     - own checks on the routed partition and placed top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - own-checks-1.rst
+   * - engine-route-1
+     - copy_engine
+     - detailed route, GDS, sign-off
+     - +12.8
+     - 0
+     - -8.0 (FF)
+     - 0
+     - 0
+     - 11,565
+     - engine-route-1.rst
+   * - bench-4
+     - copy_top
+     - RTL bench, coverage and mutants at the freeze
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench-4.rst
+   * - top-cts-1
+     - copy_top
+     - clock tree and repair
+     - -253.5
+     - -140,591
+     - -830.3
+     - \-
+     - \-
+     - \-
+     - top-cts-1.rst
+   * - top-route-1
+     - copy_top
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 10,544 tiles
+     - \-
+     - \-
+     - top-route-1.rst

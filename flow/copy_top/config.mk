@@ -102,7 +102,7 @@ export HOLD_SLACK_MARGIN = 6
 # FINISH
 # The partition's GDS is merged in. M8 and M9 carry the grid but have no resistance in the platform, which stops the
 # final report's drop analysis (PSM-0021), so the report hook gives them the extraction rules' values.
-export COPY_ENGINE_GDS ?= $(PROJECT_ROOT)/build/copy_engine/results/asap7/copy_engine/eco/6_final.gds
+export COPY_ENGINE_GDS ?= $(PROJECT_ROOT)/build/copy_engine/results/asap7/copy_engine/base/6_final.gds
 export ADDITIONAL_GDS = $(COPY_ENGINE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 export PRE_FINAL_REPORT_TCL = $(COPY_TOP_FLOW)/final_report.tcl

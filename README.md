@@ -11,50 +11,64 @@ strips or remaps 8-byte (CRC-16) or 16-byte (CRC-64) protection information at
 one 32-byte beat a cycle, and writes the result on its own write link. ASAP7,
 core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
-![Partition after placement](runs/copy_engine_placed_1.png)
+![Partition after detailed routing](runs/copy_engine_routed_1.png)
 
-**Status: not signed off.** Both levels are placed on the designed floorplan at
-the real clock. The partition meets setup after placement; the top does not yet.
-Routing, the clock trees to the skew target and the sign-off runs of every mode
-are the next work.
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
+partition is routed to GDS with no DRC or router violation and has been run
+through the sign-off command, which fails it (engine-route-1): a scan reorder
+fault in the flow changed one register's data input, fixed in the flow but not
+yet rebuilt, and hold, slew and the partition-level mutant bar miss. The top is
+placed and has its clock tree; its global route overflows over the middle north
+partition and was stopped (top-route-1), so the top has no routed database, GDS
+or sign-off run yet.
 
 ## Targets and results
 
-Every figure names the run record under `runs/` that made it. Nothing here is a
-sign-off figure yet; the SRAM macro has a typical-only view, so its timing is an
-estimate.
+Every figure names the run record under `runs/` that made it. The SRAM macro
+has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +38.9 ps after placement (ideal clock); top -441.5 ps after placement, on the status collector | engine-place-1, top-place-2 |
-| Hold at SS and FF, both modes | not measured on a routed design | - |
-| One 32-byte beat a cycle per engine, at least 0.98 on the busier link | 0.9997 (workload); at least 0.9958 on every operation, PI size and sector size | bench-2 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | 172 ps in the partition at the first tree trial; hierarchy not measured | engine-cts-trial-1 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +12.8 ps routed (sign-off command); top -8.5 ps after placement, -253.5 ps after its tree | engine-route-1, top-cts-1 |
+| Hold at SS and FF, both modes | partition -8.0 ps at FF on 18 endpoints; top -830.3 ps after its tree (shift paths between the clock trees) | engine-route-1, top-cts-1 |
+| One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 48.3 ps SS, 51.8 ps FF (routed); hierarchy about 107 ps at SS after the top's tree, placement parasitics | engine-route-1, top-cts-1 |
+| Clock slew 60 ps at clock pins | partition 66.4 ps at one pin at TT | engine-route-1 |
 | SLVT at most 25% of cells | partition 20.1%, top about 10% after placement | engine-place-1, top-place-1 |
-| Partition 2:1 at 48% starting utilization | 200.4 x 101.0 um core at 47.6% | engine-place-1 |
-| Chains at most 450 flops, within 10% | 24 engine chains of about 416 and 31 top chains of about 417 (planned from flop counts) | engine-place-1, top-synth-1 |
-| Static IR drop 3% per rail at 1.25 times power | not run | - |
-| Idle standard-cell power at most 15% of full load | not run | - |
-| Mutants 26 of 30 and 14 of 20; coverage 90% | 27 of 30 and 19 of 20; 99.5% lines, 99.6% branches | bench-2 |
-| Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-2 |
+| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 48.3% at the start, 56.2% routed | engine-route-1 |
+| Chains at most 450 flops, within 10% | 24 partition chains of 434 to 435, 31 top chains of 425 to 426 (2.4% across both levels) | scan-sim-1 |
+| Scan shift through every chain | partition's 24 chains clean on its routed netlist; the whole block's 175 on the top's placement | scan-sim-1 |
+| No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
+| Static IR drop at 1.25 times power | not measured: the workload fails on the partition's final netlist | engine-route-1 |
+| Idle standard-cell power at most 15% of full load | 0.7% of the workload's lower bound (RTL activity, placed top) | own-checks-1 |
+| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 22 of 30; 100% of lines and branches | bench-4, engine-route-1 |
+| Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
 The block has six engines, not eight: the placed partition holds 56,053
 instances, so six engines and the top come nearer the planned 228,000 than eight
 (engine-synth-1). The die is 899.1 x 329.1 um (2.73:1), since the plan's
 115 um spine and four-column outline are kept with six engines (top-place-2).
 
-What is open, with its figure, stands in `signoff/pending`. The routed trial of
-the partition, its views, the top's clock tree and routing, the sign-off runs of
-both modes, IR, idle power, flat timing and the scan shift simulation are the
-next work.
+What is open, with its figure, stands in `signoff/pending` and in the design
+review's open rows (33 to 37). The next runs are: the partition again from its
+clock tree with the fixed scan reorder and hold margin taken at global route;
+the top's test and register ports moved off the middle of the north edge, the
+management tree delayed to the core tree and the root gates' enables clocked
+ahead of the tree; then routing, GDS, flat timing and sign-off of the top in
+both modes, with the shift-workload configurations (`signoff/copy_top_shift.toml`,
+`signoff/copy_engine_shift.toml`).
+
+The hold ECO (`make -f flow/Makefile eco`) does not yet route clean: its
+detailed route stops on pins without access points (DRT-1231), so the hand-off
+is the flow's own final database.
 
 ## Building and testing
 
-The test command is `bash .ci/run` (it runs `make ci`): the bench and mutants
-under the sign-off command, the partition through global placement with the
-floorplan and constraint checks, and the early sign-off of both levels. On a
-fresh clone it passed all eleven steps in about 35 minutes while other runs
-shared the machine (engine placement 15 minutes, mutants 13).
+The test command is `bash .ci/run` (it runs `make ci`): the bench, coverage and
+mutants under the sign-off command, the partition through global placement with
+the floorplan and constraint checks, and the early sign-off of both levels. On a
+fresh clone it passed all eleven steps in about 27 minutes while other runs
+shared the machine (engine placement 14 minutes, coverage and mutants 13).
 
 | Command | What it does |
 |---|---|
@@ -62,7 +76,9 @@ shared the machine (engine placement 15 minutes, mutants 13).
 | `make bench` | the eleven bench runs on RTL |
 | `make model` | the two Murphi models of the read-tag and staging-ring protocol (needs the rumur package; outside CI) |
 | `make engine-place`, `make engine-cts`, ... | partition flow stages (`synth floorplan place cts route final views`) |
-| `make copy_top-place`, ... | top flow stages |
+| `make copy_top-place`, ... | top flow stages (`synth floorplan place cts grt route final`) |
+| `make scan-chains`, `make scan-shift`, `make reset-four-state` | chain and phase-group maps, scan shift simulation through every chain, four-state reset simulation |
+| `make flat-timing`, `make hierarchy-skew`, `make clock-slew`, `make idle-power` | the project's own checks on the routed levels |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command |
 
 Tools the project needs, as installed on the build machine: the `signoff`
