@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Every finding below was
 shown with its failing case and is fixed in the specification unless marked
 open. Rows 13 to 17 come from a second review of the same kind, rows 18 to 20
 from the derivations of the specification, rows 21 to 24 from the protocol
-models, and rows 25 to 38 from the first runs of the flow and the testbench.
+models, and rows 25 to 39 from the first runs of the flow and the testbench.
 The last column names the testbench run (``+test=NAME``) or the run record
 that covers each row, and says where neither exists yet.
 
@@ -368,3 +368,13 @@ that covers each row, and says where neither exists yet.
      - ``idle`` from random starts (found by the sign-off command's gate-level
        runs, engine-route-1; passes on RTL with ``+verilator+rand+reset+2``
        and three seeds)
+   * - 39
+     - In the staggered-shift run on the partition's final netlist, the
+       partition's outputs carry chain data, and the link stages' RTL
+       assertions on them fire (``header_link_stage``, at 250 ns).
+     - low
+     - The link stages' checks are disabled while ``scan_en`` is high. The
+       shift run then passes on the final netlist (a rebuild of the sign-off
+       command's own power run).
+     - ``shift`` on the final netlist (found by the sign-off command's power
+       run of ``copy_engine_shift``, engine-route-1)

@@ -74,10 +74,12 @@ module header_link_stage (
 
   // CHECKS
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  // While scan_en is high the partition's outputs carry chain data, so the
+  // link checks hold only in functional operation.
+  assert property (@(posedge clock) disable iff (!reset_n || scan_en)
     !(hdr_valid && count == FULL));
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (!reset_n || scan_en)
     !header_take || header_valid);
 
 endmodule

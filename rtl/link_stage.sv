@@ -163,8 +163,10 @@ module link_stage (
 
   // CHECKS
 
+  // While scan_en is high the partition's outputs carry chain data, so the
+  // link checks hold only in functional operation.
   // A take follows a cycle in which the status was valid.
-  assert property (@(posedge clock) disable iff (!reset_n || queue_clear)
+  assert property (@(posedge clock) disable iff (!reset_n || queue_clear || scan_en)
     status_take |-> $past(status_valid));
 
 endmodule

@@ -62,16 +62,18 @@ module read_link_stage (
 
   // CHECKS
 
+  // While scan_en is high the partition's outputs carry chain data, so the
+  // link checks hold only in functional operation.
   // One cycle from the port to the engine's pins
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (!reset_n || scan_en)
     rd_valid == $past(accept));
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (!reset_n || scan_en)
     !rd_valid || (rd_data == $past(fab_rd_data) && rd_be == $past(fab_rd_be) && rd_tag == $past(fab_rd_tag)
                   && rd_last == $past(fab_rd_last) && rd_error == $past(fab_rd_error)));
 
   // The engine takes every beat
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (!reset_n || scan_en)
     !rd_valid || rd_ready);
 
 endmodule

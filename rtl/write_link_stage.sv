@@ -103,7 +103,9 @@ module write_link_stage (
 
   // CHECKS
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  // While scan_en is high the partition's outputs carry chain data, so the
+  // link checks hold only in functional operation.
+  assert property (@(posedge clock) disable iff (!reset_n || scan_en)
     !(wr_valid && count == FULL));
 
 endmodule

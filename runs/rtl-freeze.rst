@@ -52,3 +52,6 @@ Changes after the freeze:
        ``register_port``
      - gate-level ``idle`` runs from random starts read random values after
        reset (engine-route-1, design review row 38)
+   * - Link stage assertions disabled while ``scan_en`` is high
+     - the ``shift`` run fails on the partition's final netlist, where the
+       partition's outputs carry chain data (design review row 39)
