@@ -117,6 +117,7 @@ package bench_pkg;
     int              pinned_engine = -1;  // engine it was steered to
     longint          read_next = 0;       // source offset of the next read
     bit              stopped = 1'b0;      // an error completion was sent
+    int              reads_after_stop = 0;
     longint          first_read_cycle = -1;
 
     // Status
@@ -295,6 +296,15 @@ package bench_pkg;
       if (job.killed)
         fail($sformatf("%0s from engine %0d belongs to %0s, which a core reset ended", what, engine, job.name()));
       claim_engine(job, engine, what);
+
+      // The issuer stops at the edge after the error is looked up, so only reads already on their way through the
+      // two-entry header link, and the one issued at that edge, may follow the error completion
+      if (job.stopped) begin
+        job.reads_after_stop++;
+        if (job.reads_after_stop > 4)
+          fail($sformatf("%0s is read %0d after the error completion of %0s, so its reads did not stop", what,
+                         job.reads_after_stop, job.name()));
+      end
       if (job.first_read_cycle < 0)
         job.first_read_cycle = cycle;
       offset = longint'(address - job.source_address);
@@ -313,6 +323,7 @@ package bench_pkg;
       job_record job;
       longint    finish;
       longint    needed;
+      longint    burst_length;
       string     what;
       what = $sformatf("write header of %0d bytes at %h", length, address);
       job = find_destination(address, length);
@@ -323,6 +334,14 @@ package bench_pkg;
       if (job.killed)
         fail($sformatf("%0s from engine %0d belongs to %0s, which a core reset ended", what, engine, job.name()));
       claim_engine(job, engine, what);
+
+      // Split at 4 KB boundaries and at the descriptor end
+      burst_length = 4096 - longint'(address & 64'hFFF);
+      if (burst_length > job.destination_size - longint'(address - job.destination_address))
+        burst_length = job.destination_size - longint'(address - job.destination_address);
+      if (length != burst_length)
+        fail($sformatf("%0s of %0s should be %0d bytes long, to the next 4 KB boundary or the descriptor end", what,
+                       job.name(), burst_length));
 
       // The realigners move whole sector beats, and a check operation's last data beat waits for the sector's PI,
       // so the burst's last beat needs the source to the end of its sector beat, or to the end of that PI. A header

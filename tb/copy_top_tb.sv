@@ -915,6 +915,8 @@ module copy_top_tb;
     int          counts [5];
     descriptor_t descriptor;
     bit          large_sectors;
+    job_record   paired;
+    logic [1:0]  operation;
     counts = '{1, 2, 3, 5, 7};
     fabric_rough(20, 100, 30, 1'b0, 8, 5, 10, 10);
     for (int index = 0; index < 40; index++) begin
@@ -939,6 +941,22 @@ module copy_top_tb;
     queue_job(host::new_job(host::random_descriptor(OP_INSERT, 1'b0, 1'b0, 4), -1, -1, -1, -1, 64'h5A5A_A5A5_0F0F_E0E1,
                       64'hFFFF_FFFF_FFFF_F7D0));
     run_jobs(40000.0);
+    wait_idle(5000.0);
+
+    // PI formats alternating between back-to-back descriptors on engine 0, with fast reads and frequent write
+    // stalls, so that the next descriptor's first beat waits in the destination realigner while the last PI of the
+    // one before is placed
+    fabric_rough(10, 30, 0, 1'b0, 0, 0, 60, 0);
+    write_register(CONTROL, 32'h0000_0001);
+    for (int index = 0; index < 24; index++) begin
+      operation = (index % 3 == 2) ? OP_CHECK_REMAP : ((index % 3 == 1) ? OP_CHECK_PASS : OP_INSERT);
+      descriptor = host::random_descriptor(operation, 1'(index % 2), 1'b0, 1 + (index / 2) % 2);
+      paired = host::new_job(descriptor, -1, (index * 7 + 19) % 32);
+      paired.pinned_engine = 0;
+      queue_job(paired);
+    end
+    run_jobs(20000.0);
+    write_register(CONTROL, 32'h0000_00FF);
     wait_idle(5000.0);
 
     // Source offset 16 with the header port held after the first read, which then completes alone
@@ -1219,6 +1237,20 @@ module copy_top_tb;
     follower = host::random_job(6, 1);
     follower.pinned_engine = 5;
     queue_job(follower);
+    run_jobs(20000.0);
+    write_register(CONTROL, 32'h0000_00FF);
+    wait_idle(5000.0);
+
+    // Errors early in long inserts on engine 0, back to back so that both descriptor slots take one, each with
+    // reads still to issue. The middle one has 16384 sectors, a count with bit 14 set that only the stop keeps short.
+    write_register(CONTROL, 32'h0000_0001);
+    for (int index = 0; index < 3; index++) begin
+      job = host::new_job(host::random_descriptor(OP_INSERT, 1'(index % 2), 1'b0, (index == 1) ? 16384 : 24), 0, -1,
+                          0);
+      job.poison = 600 + index * 512;
+      job.pinned_engine = 0;
+      queue_job(job);
+    end
     run_jobs(20000.0);
     write_register(CONTROL, 32'h0000_00FF);
     wait_idle(5000.0);
