@@ -199,3 +199,13 @@ measure the figure.
      - \-
      - \-
      - top-route-1.rst
+   * - bench-5
+     - copy_top
+     - RTL bench, tests for partition mutant survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench-5.rst

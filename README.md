@@ -41,7 +41,7 @@ has a typical-only view, so every figure through it is an estimate.
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
 | Static IR drop at 1.25 times power | not measured: the workload fails on the partition's final netlist | engine-route-1 |
 | Idle standard-cell power at most 15% of full load | 0.7% of the workload's lower bound (RTL activity, placed top) | own-checks-1 |
-| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 22 of 30; 100% of lines and branches | bench-4, engine-route-1 |
+| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 22 of 30, with tests for three survivors added since and not yet measured by the command; 100% of lines and branches | bench-4, engine-route-1, bench-5 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
 The block has six engines, not eight: the placed partition holds 56,053
