@@ -118,6 +118,7 @@ package bench_pkg;
     longint          read_next = 0;       // source offset of the next read
     bit              stopped = 1'b0;      // an error completion was sent
     int              reads_after_stop = 0;
+    int              poison_tag = -1;     // tag of the read that holds the poisoned byte
     longint          first_read_cycle = -1;
 
     // Status

@@ -1255,6 +1255,23 @@ module copy_top_tb;
     write_register(CONTROL, 32'h0000_00FF);
     wait_idle(5000.0);
 
+    // Error on read tag 11 of a long insert on engine 0, while its reads are still being issued. The engine starts
+    // idle with every tag free, and the round trip outlasts twelve reads, so the twelfth read takes tag 11. One
+    // descriptor alone, then another, so that each descriptor slot takes the error once.
+    fabric_plain(200, 210);
+    write_register(CONTROL, 32'h0000_0001);
+    for (int index = 0; index < 2; index++) begin
+      job = host::new_job(host::random_descriptor(OP_INSERT, 1'b0, 1'b0, 64), 0, -1, 0);
+      job.poison = 11 * 512 + 96;
+      job.pinned_engine = 0;
+      queue_job(job);
+      run_jobs(20000.0);
+      wait_idle(5000.0);
+      if (job.poison_tag != 11)
+        fail($sformatf("the poisoned read of %0s took tag %0d, not 11", job.name(), job.poison_tag));
+    end
+    write_register(CONTROL, 32'h0000_00FF);
+
     test_refusals();
     test_dispatch();
     test_status_backlog();

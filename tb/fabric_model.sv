@@ -336,8 +336,10 @@ module fabric_model
       read.job = host::read_requested(engine, address, length);
       if (read.job != null && read.job.poison >= 0 &&
           read.job.source_address + 64'(read.job.poison) >= address &&
-          read.job.source_address + 64'(read.job.poison) < address + 64'(length))
+          read.job.source_address + 64'(read.job.poison) < address + 64'(length)) begin
         read.ready_cycle += longint'(read.job.poison_delay);
+        read.job.poison_tag = read.tag;
+      end
       if (read.job != null && read.job.late >= 0 &&
           read.job.source_address + 64'(read.job.late) >= address &&
           read.job.source_address + 64'(read.job.late) < address + 64'(length))
