@@ -15,9 +15,8 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE)'
 RESULTS = $(WORK)/results/asap7/copy_engine/base
 ECO_RESULTS = $(WORK)/results/asap7/copy_engine/eco
-# The routed database that the top and sign-off take. The hold ECO does not route clean yet (see make eco), so the
-# hand-off is the flow's own final database.
-HANDOFF = $(RESULTS)
+# The routed database that the top and sign-off take: the ECO's, with its clock slew and hold repair.
+HANDOFF = $(ECO_RESULTS)
 REPORTS = $(WORK)/reports/asap7/copy_engine/base
 OPENROAD = taskset -c $(CPUS) openroad -no_splash -no_init -threads $(THREADS) -exit
 LIBERTY_COPIES = $(WORK)/liberty
@@ -66,15 +65,17 @@ place-image:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/placed_image.tcl
 
 # ECO
-# Hold repair on the routed database with its extracted parasitics, in a flow variant of its own, which then gets the
-# final report and GDS. Its detailed route stops on pins of untouched cells without an access point beside the new
-# buffers (DRT-1231, three rounds on three different pins), so it is not yet part of the hand-off.
+# Clock slew and hold repair on the routed database with its extracted parasitics, in a flow variant of its own, which
+# then gets the final report and GDS. Register clock pins whose slew passes ECO_CLOCK_SLEW ps at either corner move to
+# the nearest leaf of the tree; sign-off allows 60 at TT.
+ECO_CLOCK_SLEW = 55
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_0_routed.$$kind; done
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/copy_engine/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/copy_engine/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -6,8 +6,8 @@ CHECKS_MODES ?= func shift
 CHECKS_TIMING_CORNERS ?= slow fast
 CHECKS_SLEW_CORNERS ?= slow typical fast
 
-# The partition's hand-off is its hold ECO; CHECKS_ENGINE_VARIANT=base reads the routed database before it.
-CHECKS_ENGINE_VARIANT ?= base
+# The partition's hand-off is its ECO; CHECKS_ENGINE_VARIANT=base reads the routed database before it.
+CHECKS_ENGINE_VARIANT ?= eco
 CHECKS_ENGINE_RESULTS ?= $(CHECKS_ROOT)/build/copy_engine/results/asap7/copy_engine/$(CHECKS_ENGINE_VARIANT)
 CHECKS_ENGINE_VIEWS ?= $(CHECKS_ROOT)/build/copy_engine/views
 CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/copy_top/results/asap7/copy_top/base

@@ -4,9 +4,9 @@ SCAN_CPUS ?= 12-13
 SCAN_LEVELS ?= copy_engine copy_top
 
 # DATABASES AND NETLISTS
-# The partition's hand-off is the flow's own final database (see make eco in flow/Makefile).
+# The partition's hand-off is its ECO's final database (see make eco in flow/Makefile).
 SCAN_ENGINE_RESULTS ?= $(SCAN_ROOT)/build/copy_engine/results/asap7/copy_engine
-SCAN_ENGINE_DIR ?= $(SCAN_ENGINE_RESULTS)/base/
+SCAN_ENGINE_DIR ?= $(SCAN_ENGINE_RESULTS)/eco/
 SCAN_ENGINE_DATABASE ?= $(SCAN_ENGINE_DIR)6_final.odb
 SCAN_ENGINE_NETLIST ?= $(SCAN_ENGINE_DIR)6_final.v
 SCAN_TOP_RESULTS ?= $(SCAN_ROOT)/build/copy_top/results/asap7/copy_top/base

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/copy_engine/results/asap7/copy_engine/base/1_2_yosys.v"
-odb = "build/copy_engine/results/asap7/copy_engine/base/6_final.odb"
-gds = "build/copy_engine/results/asap7/copy_engine/base/6_final.gds"
+odb = "build/copy_engine/results/asap7/copy_engine/eco/6_final.odb"
+gds = "build/copy_engine/results/asap7/copy_engine/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -67,10 +67,14 @@ export POST_CTS_TCL = $(COPY_ENGINE_FLOW)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COPY_ENGINE_FLOW)/global_route.tcl
 
 # TIMING REPAIR
-# Hold is repaired at the slow and fast corners with 6 ps to spare, since hold inside the partition reads 4 to 6 ps
-# worse in flat timing of the whole block.
-export HOLD_SLACK_MARGIN = 6
-export ECO_HOLD_MARGIN = 3
+# Hold is repaired at the slow and fast corners with 12 ps to spare. With 6 ps, engine-route-1 missed hold at FF by
+# 8.0 ps under sign-off after detailed routing, and hold inside the partition reads 4 to 6 ps worse again in flat timing
+# of the whole block. A margin of 20 ps put 12,722 endpoints, nearly all scan inputs, under it, and repair stopped at its
+# buffer limit (RSZ-0060) after 11,966 buffers (engine-route-2, first try). Slew is repaired with a fifth to spare, since
+# 38 to 43 pins of engine-route-1 passed the library's 320 ps once routed.
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 20
+export ECO_HOLD_MARGIN = 6
 
 # A changed hook or constraint reruns its own stage and the ones after it. The flow's constraint file sources the
 # functional one and its port constraints, which are read again where synthesis writes the database.

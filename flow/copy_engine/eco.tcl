@@ -1,5 +1,6 @@
-# Electrical and hold repair on the routed partition, timed with its extracted parasitics at both corners. Only the nets of new and
-# moved cells are routed again, and the result goes to the final report as a filled database.
+# Clock slew and hold repair on the routed partition, timed with its extracted parasitics at both corners. Existing
+# cells keep their places; only the nets of new cells are routed again, and the result goes to the final report as a
+# filled database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set ::clock_tree_built 1
@@ -17,31 +18,108 @@ proc report_slack {when} {
 }
 report_slack "before repair"
 
-# REPAIR
 set block [ord::get_db_block]
-set locations [dict create]
+set micron [$block getDbUnitsPerMicron]
+set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set old_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Slew and load limits first, with 10% to spare, since extraction reads some long scan and port nets a little slower
-# than the flow's estimates did.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-# Hold is repaired to ECO_HOLD_MARGIN. A margin of 10 ps took 1,663 buffers for 1,641 endpoints, and the incremental
-# global route then ran for over 45 minutes on one thread, so the margin stays small.
+# CLOCK SLEW
+# A leaf of the tree can serve a register far from its other loads: in engine-route-2 one leaf buffer served three
+# registers up to 98 um away, and one of them read 67.7 ps of clock slew under sign-off, against the limit of 60 ps. A
+# buffer of its own halfway along that wire mended the slew but put the register 46.4 ps after the mean, over the port
+# skew limit of 44.4 ps (engine-eco-1). Each register clock pin whose slew passes ECO_CLOCK_SLEW ps moves instead to
+# the nearest leaf buffer of the same tree.
+# Pin properties come in the library's time unit, ps on this kit.
+set limit $::env(ECO_CLOCK_SLEW)
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $x $y]
+  }
+}
+set moved 0
+set rewired_clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$driver getName] -> tree]} {
+    puts [format "ECO: %s at %.1f ps is not on a leaf of the tree" [get_full_name $pin] $slew]
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    if {![string match "clkbuf_leaf_*_$tree" [$inst getName]]} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best eq $driver} {
+    puts [format "ECO: %s at %.1f ps has no nearer leaf" [get_full_name $pin] $slew]
+    continue
+  }
+  lappend rewired_clock_nets [$iterm getNet] [[$best findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "ECO: %s at %.1f ps moved from %s to %s, %.1f um away" [get_full_name $pin] $slew [$driver getName] \
+    [$best getName] [expr {double($best_distance) / $micron}]]
+  incr moved
+}
+puts "ECO: $moved register clock pins over $::env(ECO_CLOCK_SLEW) ps moved to a nearer leaf"
+
+# HOLD
+# Hold is repaired to ECO_HOLD_MARGIN. A margin of 10 ps on the partition repaired at 6 ps before routing took 1,663
+# buffers, so the margin stays small. With 3 ps, one staging macro's read enable still missed by 0.9 ps under sign-off
+# at FF (engine-eco-1), where the macro's single typical view is timed apart from the flow's.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# PLACEMENT
+# The existing cells are locked, so that only the new buffers move into place: in an earlier round, in which
+# legalization also moved neighbours, the router found pins of moved cells without an access point (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend new_cells $inst
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires, so that the router takes them again.
+# Nets of new or resized cells, and the clock nets that lost or gained a register, lose their wires, so that the router
+# takes them again.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 1] eq [[$inst getMaster] getName]
+      && [lindex [dict get $old_cells $name] 0] eq [$inst getLocation]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -51,14 +129,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The detailed router finds scan enable pins of untouched flops without an access point next to the new cells
-# (DRT-1231, at u_descriptor_control and then u_write_builder in two rounds). The scan enable tree is routed again
-# whole: every net that reaches a scan enable pin loses its wires too.
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set changed [[$iterm getNet] getName] [$iterm getNet]
-  }
+foreach net $rewired_clock_nets {
+  dict set changed [$net getName] $net
 }
 set rewired 0
 dict for {name net} $changed {
@@ -67,9 +139,7 @@ dict for {name net} $changed {
     incr rewired
   }
 }
-puts "ECO: [dict size $changed] nets of new or moved cells, $rewired wires removed"
-# The finished wires fill some global-route tiles past their capacity, which stops the incremental route
-# (GRT-0232) though the detailed router has room, so congestion is allowed here.
+puts "ECO: [llength $new_cells] new cells, [dict size $changed] nets of new or changed cells, $rewired wires removed"
 global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
