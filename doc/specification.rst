@@ -763,18 +763,28 @@ engines fixes the final figures.
      - 2.50
 
 About 436 pins sit on the north edge (79 register port, 5 clocks and resets,
-2 test controls, 350 scan). At M5 and M7 pin density they need about 25 um of
-edge, so the north band carries their escape to the channels. The south band
-mirrors it.
+2 test controls, 350 scan). Over a partition the top has M7 alone, a third of
+it under the grid, and these nets from the edge's centre overflowed it (design
+review row 35). So only the clocks, resets and test controls stand at the
+centre; the scan ports and the register port stand over the end columns,
+where every layer leads down to the spine: the chains of engines 0 to 2, the
+western half of the top's chains and the register port on the west, the rest
+on the east.
 
-- The west end column holds the read-link stages. The read pins (6 * 297 =
-  1,782) are spread over the whole west edge in engine order, 5.4 a um on M4
-  and M6.
+- The west end column holds the read-link stages of engines 0 and 1. The read
+  pins (6 * 297 = 1,782) are spread over the whole west edge in engine order,
+  5.4 a um on M4 and M6. The read stages of engines 2 to 5 are left to
+  placement between their pins and their partition: from the west column the
+  wire to engines 2 to 5 took about 600 ps of the 889 ps cycle (design review
+  row 36).
 - The east end column holds the write-link stages and the header arbiter,
   about 8,100 flops, with the write and header pins (1,834) on the east edge.
-- The register port, clocks and test pins are on the north edge, around its
-  centre, with ``descriptor_dispatch`` and ``completion_status`` below them in
-  the spine.
+- ``descriptor_dispatch`` and ``completion_status`` sit in the spine at its
+  centre, below the clock pins.
+- Each partition's clock mux and root gate stand in the spine beside its clock
+  pin, and the cells that make the gate's enable, back to its registers, in a
+  row beside them, since the gate's clock comes the partition's own latency
+  before the top's registers.
 
 Spine tracks
 ~~~~~~~~~~~~

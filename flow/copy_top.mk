@@ -1,8 +1,8 @@
 COPY_TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 COPY_TOP_WORK ?= $(COPY_TOP_ROOT)/build/copy_top
-COPY_TOP_CPUS ?= 8-11
-COPY_TOP_THREADS ?= 4
+COPY_TOP_CPUS ?= 8-13
+COPY_TOP_THREADS ?= 6
 
 # PARTITION VIEWS
 # The top is built around the hardened partition's views. Until the partition is routed, an early
@@ -10,6 +10,8 @@ COPY_TOP_THREADS ?= 4
 # COPY_ENGINE_VIEWS=$(COPY_TOP_EARLY_VIEWS)).
 COPY_ENGINE_VIEWS ?= $(COPY_TOP_ROOT)/build/copy_engine/views
 COPY_ENGINE_RESULTS ?= $(COPY_TOP_ROOT)/build/copy_engine/results/asap7/copy_engine/base
+# The partition's hand-off GDS, merged in at the finish: its ECO's.
+COPY_ENGINE_GDS ?= $(COPY_TOP_ROOT)/build/copy_engine/results/asap7/copy_engine/eco/6_final.gds
 COPY_ENGINE_EARLY ?= $(lastword $(wildcard $(COPY_ENGINE_RESULTS)/2_floorplan.odb $(COPY_ENGINE_RESULTS)/3_place.odb))
 COPY_TOP_EARLY_VIEWS ?= $(COPY_TOP_WORK)/engine_views
 
@@ -19,7 +21,7 @@ COPY_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7_75t_*
 
 COPY_TOP_ORFS = taskset -c $(COPY_TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(COPY_TOP_ROOT)/flow/copy_top/config.mk WORK_HOME=$(COPY_TOP_WORK) NUM_CORES=$(COPY_TOP_THREADS) \
-  DONT_USE_CELLS='$(COPY_TOP_DONT_USE)' COPY_ENGINE_VIEWS=$(COPY_ENGINE_VIEWS)
+  DONT_USE_CELLS='$(COPY_TOP_DONT_USE)' COPY_ENGINE_VIEWS=$(COPY_ENGINE_VIEWS) COPY_ENGINE_GDS=$(COPY_ENGINE_GDS)
 COPY_TOP_RESULTS = $(COPY_TOP_WORK)/results/asap7/copy_top/base
 COPY_TOP_REPORTS = $(COPY_TOP_WORK)/reports/asap7/copy_top/base
 COPY_TOP_OPENROAD = taskset -c $(COPY_TOP_CPUS) openroad -no_splash -no_init -threads $(COPY_TOP_THREADS) -exit
@@ -35,11 +37,11 @@ copy_top-place:
 	$(COPY_TOP_ORFS) place
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
-# The scan and register nets from the north edge's centre cross the middle north partition on M7 alone, and global
-# routing keeps about 10,000 tiles overflowed there (top-route-1). The route goes on with that congestion and with
-# ten detailed-route iterations, so that the layout and its sign-off show where it fails; the pins' side is the fix.
+# The route allows congestion and stops detailed routing after ten iterations, so that a layout and its sign-off
+# always show where it fails. The repair after global routing is skipped: on the top it went through 26,000 of 76,000
+# nets in 50 minutes without finishing (top-route-1), and the clock tree stage has repaired setup and hold already.
 COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-  DETAILED_ROUTE_END_ITERATION=10
+  DETAILED_ROUTE_END_ITERATION=10 SKIP_INCREMENTAL_REPAIR=1
 copy_top-grt:
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) grt
 copy_top-route:

@@ -18,7 +18,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "copy_engine"
 lef = "$engine_views/copy_engine.lef"
-gds = "build/copy_engine/results/asap7/copy_engine/base/6_final.gds"
+gds = "build/copy_engine/results/asap7/copy_engine/eco/6_final.gds"
 lib = { slow = "$engine_views/copy_engine_slow.lib", typical = "$engine_views/copy_engine_typical.lib", fast = "$engine_views/copy_engine_fast.lib" }
 
 [[mode]]

@@ -50,7 +50,56 @@ foreach inst [$block getInsts] {
 }
 
 # West column
-set insts [members {*.u_link_stage/u_read/*}]
+# Only the read stages of the engines in the west partition column stand there. From the west column a stage's output
+# crossed the die to engines 2 to 5 in about 600 ps of buffered wire (top-cts-1); left to placement, the stages went
+# next to their partitions and the input from the read pins missed by 367 ps instead (top-cts-2). Each of the other
+# engines' stages gets a region of its own in its half of the spine, 38% of the way from the west edge to its
+# partition's read pins: a path that crosses the die then has about 480 ps of input budget before the stage and about
+# 700 ps of its own cycle after it.
+set insts {}
+set far {}
+foreach inst [members {*.u_link_stage/u_read/*}] {
+  if { ![regexp {engine_link\\?\[(\d+)\\?\]} [$inst getName] -> engine] } {
+    error "link regions: no engine index in [$inst getName]"
+  }
+  if { $engine / 2 == 0 } {
+    lappend insts $inst
+  } else {
+    dict lappend far $engine $inst
+  }
+}
+set spine_middle [expr { ($spine_bottom + $spine_top) / 2 }]
+set region_width [expr { 30 * $micron }]
+dict for {engine stage} $far {
+  set partition [$block findInst u_engine_$engine]
+  set xs {}
+  foreach iterm [$partition getITerms] {
+    if { [string match rd_* [[$iterm getMTerm] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+    }
+  }
+  if { ![llength $xs] } {
+    error "link regions: no read pins on u_engine_$engine"
+  }
+  set pins_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set centre [expr { int([$core xMin] + 0.38 * ($pins_x - [$core xMin])) }]
+  if { [[$partition getBBox] yMin] > $spine_middle } {
+    set low $spine_middle
+    set high [expr { $spine_top - $halo }]
+  } else {
+    set low [expr { $spine_bottom + $halo }]
+    set high $spine_middle
+  }
+  set region [odb::dbRegion_create $block read_stage_$engine]
+  odb::dbBox_create $region [expr { $centre - $region_width / 2 }] $low [expr { $centre + $region_width / 2 }] $high
+  set group [odb::dbGroup_create $region read_stage_$engine]
+  foreach inst $stage {
+    $group addInst $inst
+  }
+  puts [format "Read stage of engine %d: %d cells at x = %.1f um" $engine [llength $stage] [expr { double($centre) / $micron }]]
+}
+
 set region [odb::dbRegion_create $block west_column]
 odb::dbBox_create $region [$core xMin] [$core yMin] [expr { $west_edge - $halo }] [$core yMax]
 set group [odb::dbGroup_create $region west_column]

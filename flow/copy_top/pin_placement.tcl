@@ -106,15 +106,46 @@ set south [expr { $corner + $engines / 2 * $slice }]
 place_along $pins right $south [expr { $south + $header_band }]
 
 # REGISTER PORT, CLOCKS AND TEST
-# On the north edge around the central channel, which leads them down to the spine: the register
-# port and clocks at the centre, with half of the scan ports on either side.
+# Over a partition the top has M7 alone, a third of it under the grid, and the scan and register nets from the north
+# edge's centre overflowed it (top-route-1). The scan ports and the register port stand on the north edge over the end
+# columns instead, where every layer leads down to the spine: on the west the chains of engines 0 to 2 and the top's
+# westernmost chains, on the east the others, since the top's chains take strips of the core from west to east. The
+# clocks, resets and test controls, seven nets, stay at the centre.
+set engine_master [[ord::get_db] findMaster copy_engine]
+set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
+set columns [expr { $engines / 2 }]
+set x_step 0.432
+set pitch [expr { floor(($engine_width + $::env(TOP_CHANNEL)) / $x_step) * $x_step }]
+set end_column [expr { ($die_width - $columns * $engine_width - ($columns - 1) * ($pitch - $engine_width)) / 2 }]
+set end_column [expr { round($end_column / $x_step) * $x_step }]
+set clearance 4.0
+
 set scan_ports [llength [get_ports scan_in*]]
-set half [expr { $scan_ports / 2 }]
-set pins [concat \
-  [bits scan_in 0 $half] [bits scan_out 0 $half] \
-  reg_req reg_write [bits reg_addr 0 12] [bits reg_wdata 0 32] reg_ack [bits reg_rdata 0 32] \
-  core_clk mgmt_clk test_clk core_rst_n mgmt_rst_n test_mode scan_en \
-  [bits scan_in $half [expr { $scan_ports - $half }]] [bits scan_out $half [expr { $scan_ports - $half }]]]
-set span 80.0
+set engine_chains [expr { $::env(SCAN_FIRST_CHAIN) / $engines }]
+set west_engines [expr { ($engines + 1) / 2 }]
+set top_chains [expr { $scan_ports - $::env(SCAN_FIRST_CHAIN) }]
+set west_top [expr { ($top_chains + 1) / 2 }]
+set west_chains [concat \
+  [bits scan_in 0 [expr { $west_engines * $engine_chains }]] [bits scan_in $::env(SCAN_FIRST_CHAIN) $west_top]]
+set west_outputs [concat \
+  [bits scan_out 0 [expr { $west_engines * $engine_chains }]] [bits scan_out $::env(SCAN_FIRST_CHAIN) $west_top]]
+set east_first [expr { $west_engines * $engine_chains }]
+set east_count [expr { $::env(SCAN_FIRST_CHAIN) - $east_first }]
+set east_chains [concat \
+  [bits scan_in $east_first $east_count] [bits scan_in [expr { $::env(SCAN_FIRST_CHAIN) + $west_top }] [expr { $top_chains - $west_top }]]]
+set east_outputs [concat \
+  [bits scan_out $east_first $east_count] [bits scan_out [expr { $::env(SCAN_FIRST_CHAIN) + $west_top }] [expr { $top_chains - $west_top }]]]
+if { [llength $west_chains] + [llength $east_chains] != $scan_ports } {
+  error "pin placement: [llength $west_chains] + [llength $east_chains] scan ports placed, $scan_ports on the design"
+}
+
+set pins [concat $west_chains $west_outputs \
+  reg_req reg_write [bits reg_addr 0 12] [bits reg_wdata 0 32] reg_ack [bits reg_rdata 0 32]]
+place_along $pins top [expr { $corner + $clearance }] [expr { $end_column - $clearance }]
+place_along [concat $east_chains $east_outputs] top [expr { $die_width - $end_column + $clearance }] \
+  [expr { $die_width - $corner - $clearance }]
+
+set pins {core_clk mgmt_clk test_clk core_rst_n mgmt_rst_n test_mode scan_en}
+set span 8.0
 set west [expr { $die_width / 2 - $span / 2 }]
 place_along $pins top $west [expr { $west + $span }]

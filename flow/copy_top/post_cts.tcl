@@ -1,10 +1,42 @@
 # Port budgets count from the mean clock arrival, which exists only once the tree is built, so the constraints are
 # read again here. From here on both modes are timed together (flow.sdc).
 set ::clock_tree_built 1
-read_sdc $::env(COPY_TOP_SDC)
-estimate_parasitics -placement
 
-set_propagated_clock [all_clocks]
+namespace eval ::top_cts {}
+
+# CONSTRAINTS
+# With both corners in one session, a generated clock takes the slow corner's latency up to the divider at the fast
+# corner too, so the hold repair chased shift-mode misses of up to 355 ps that no single corner has, and stopped at its
+# buffer limit after 14,589 buffers (top-cts-3, first try). The flow times each shift phase as a clock of its own at its
+# mux inputs, with the divider's waveform. Sign-off keeps the generated clocks, one corner at a time. The constraints
+# are read again once the tree is balanced below, since the port budgets count from the mean clock arrival.
+proc ::top_cts::read_constraints {} {
+  uplevel #0 {read_sdc $::env(COPY_TOP_SDC)}
+  set test_period [get_property [get_clocks test_clk] period]
+  foreach phase {0 1 2 3} {
+    set clock [get_clocks -quiet shift_clk_$phase]
+    if {![llength $clock]} {
+      continue
+    }
+    set pins [get_property $clock sources]
+    delete_generated_clock $clock
+    set rise [expr {$phase * $test_period}]
+    create_clock -name shift_clk_$phase -period [expr {4 * $test_period}] \
+      -waveform [list $rise [expr {$rise + 2 * $test_period}]] $pins
+  }
+  set_clock_uncertainty -setup 150 [get_clocks shift_clk_*]
+  set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
+  set_clock_groups -physically_exclusive -group [get_clocks {core_clk mgmt_clk}] -group [get_clocks {test_clk shift_clk_*}]
+  # Sign-off's shift mode holds scan_en at 1, so every scan flop takes its scan input and no register's D pin is timed
+  # on a shift clock. The flow leaves scan_en free, and its hold repair then chased D-pin misses of up to 321 ps between
+  # the partitions, whose phases come straight from their muxes, and the top's registers behind the core tree (top-cts-3,
+  # second try, 14,589 buffers). The flow drops those paths as sign-off does.
+  set data_pins [get_pins -of_objects [all_registers] -filter "name == D"]
+  set_false_path -from [get_clocks shift_clk_*] -to $data_pins
+  set_propagated_clock [all_clocks]
+}
+::top_cts::read_constraints
+estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # The hook runs inside a procedure, and the constraints already use some plain global names, so the procedures below
@@ -89,10 +121,117 @@ dict for {index arrival} $pins {
   puts [format "Clock tree: u_engine_%d/clk at %.1f ps (%s)" $index [expr {1e12 * $arrival}] $slow_corner]
 }
 
+# GATED BRANCHES
+# The tree builder balances the branches behind the top's own clock gates (link stages, queue entries) coarsely against
+# the ungated registers: after the tree the registers behind some gates came up to 160 ps before the ungated
+# registers' mean (top-cts-2, the read stage of engine 5), which took that much from the gate's enable and gave hold
+# misses of up to 185 ps between the two kinds. Each gate whose registers' mean
+# comes more than half a buffer before the ungated registers' mean at the slow corner gets a chain of delay buffers in
+# front of its clock pin, in two rounds: the first with the buffers' nominal delay, the second with the delay measured
+# at that gate. The partitions' root gates have no registers of the top behind them and are left alone.
+proc ::top_cts::gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      # The database keeps the generate scopes' brackets escaped; the timer's names have them plain.
+      lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[::top_cts::gated_registers $output]
+      }
+    }
+  }
+  return $found
+}
+proc ::top_cts::mean_of {latencies names corner} {
+  set values {}
+  foreach name $names {
+    if {[dict exists $latencies $name $corner]} {
+      lappend values [dict get $latencies $name $corner]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+# {pin name {corner seconds}} for one clock's registers
+proc ::top_cts::register_latencies {clock} {
+  set found {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {[dict exists $all $clock]} {
+    dict for {pin corners} [dict get $all $clock] {
+      dict set found [get_full_name $pin] $corners
+    }
+  }
+  return $found
+}
+set gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set registers [::top_cts::gated_registers [[$gate_inst findITerm GCLK] getNet]]
+  if {[llength $registers]} {
+    lappend gates [list [get_full_name $gate] $registers]
+  }
+}
+set gated_names [lsort [concat {*}[lmap gate $gates {lindex $gate 1}]]]
+proc ::top_cts::ungated {latencies gated_names} {
+  return [lmap name [dict keys $latencies] {expr {[lsearch -exact -sorted $gated_names $name] >= 0 ? [continue] : $name}}]
+}
+set first {}
+for {set round 1} {$round <= 2} {incr round} {
+  set latencies [::top_cts::register_latencies core_clk]
+  set ungated_mean [::top_cts::mean_of $latencies [::top_cts::ungated $latencies $gated_names] $slow_corner]
+  set inserted_now 0
+  set early 0
+  foreach gate $gates {
+    lassign $gate name registers
+    set mean [::top_cts::mean_of $latencies $registers $slow_corner]
+    if {$mean eq ""} {
+      continue
+    }
+    set step 30e-12
+    if {$round == 2 && [dict exists $first $name]} {
+      lassign [dict get $first $name] before count
+      set step [expr {max(5e-12, ($mean - $before) / $count)}]
+    }
+    set count [expr {int(($ungated_mean - $mean) / $step + 0.5)}]
+    if {$count < 1} {
+      continue
+    }
+    if {$round == 1} {
+      dict set first $name [list $mean $count]
+    }
+    ::top_cts::delay_chain [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name/CLK $count \
+      {*}[::top_cts::cell_location $name]
+    incr early
+    incr inserted_now $count
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: gated branches round %d, %d of %d gates early against the ungated registers' mean %.1f ps, %d delay buffers (%s)" \
+    $round $early [llength $gates] [expr {1e12 * $ungated_mean}] $inserted_now $slow_corner]
+  if {!$inserted_now} {
+    break
+  }
+}
+set latencies [::top_cts::register_latencies core_clk]
+set ungated [::top_cts::ungated $latencies $gated_names]
+puts [format "Clock tree: gated registers' mean %.1f ps, ungated registers' mean %.1f ps (%s)" \
+  [expr {1e12 * [::top_cts::mean_of $latencies $gated_names $slow_corner]}] \
+  [expr {1e12 * [::top_cts::mean_of $latencies $ungated $slow_corner]}] $slow_corner]
+
 # TOP REGISTERS
 # The top's core tree is delayed at its root, behind its mux, until its registers' mean meets the partitions' registers
-# at the slow corner. The management tree is left as built: its clock is asynchronous to core_clk, and in shift mode
-# the hold repair takes the chains' steps between the two trees.
+# at the slow corner. The management tree follows it in shift mode (below).
 set engine_latency [dict get $::env(ENGINE_CLOCK_LATENCY) $slow_corner]
 set target [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $engine_latency * 1e-12}]
 # One buffer a round, while the mean stays more than half a buffer short.
@@ -116,6 +255,47 @@ for {set round 0} {$round < 12} {incr round} {
   set previous $mean
 }
 
+# MANAGEMENT TREE
+# The chains join core-clock and management-clock flops, and in shift mode both trees carry shift_clk_0 from the
+# divider through their own muxes. Left as built, the management tree's registers came about 600 ps before the core
+# tree's in shift mode, which left hold misses of up to 830 ps after 10,585 hold buffers (top-cts-1). Its root, behind
+# its mux, is delayed until its registers' mean shift_clk_0 arrival meets the ungated core registers' at the slow
+# corner. Balanced instead on the functional clocks' arrivals, it overshot by about 490 ps in shift mode (top-cts-2),
+# since the two muxes take shift_clk_0 from the divider over different wires. In the functional mode the two clocks
+# are asynchronous, and the register port's budgets follow the tree.
+set mgmt_names [dict keys [::top_cts::register_latencies mgmt_clk]]
+set mux u_clock_control/u_mgmt_mux/u_cell
+set step 30e-12
+set count 0
+for {set round 0} {$round < 4} {incr round} {
+  set shift [::top_cts::register_latencies shift_clk_0]
+  set core_mean [::top_cts::mean_of $shift $ungated $slow_corner]
+  set mean [::top_cts::mean_of $shift $mgmt_names $slow_corner]
+  if {$core_mean eq "" || $mean eq ""} {
+    error "clock tree: shift_clk_0 reaches no core or management register"
+  }
+  if {$round > 0} {
+    set step [expr {max(5e-12, ($mean - $previous) / $count)}]
+  }
+  puts [format "Clock tree: shift_clk_0 at the management registers %.1f ps, at the ungated core registers %.1f ps (%s)" \
+    [expr {1e12 * $mean}] [expr {1e12 * $core_mean}] $slow_corner]
+  # Three quarters of what is left each round, so that the chain does not overshoot on its own load.
+  set count [expr {int(0.75 * ($core_mean - $mean) / $step + 0.5)}]
+  if {$count < 1} {
+    break
+  }
+  set root [get_nets -of_objects [get_pins $mux/Y]]
+  set loads [get_pins -of_objects $root -filter "direction == input"]
+  ::top_cts::delay_chain [get_full_name $root] [lmap pin $loads {get_full_name $pin}] $count {*}[::top_cts::cell_location $mux]
+  estimate_parasitics -placement
+  set previous $mean
+}
+
+# CONSTRAINTS AGAIN
+# The port budgets follow the balanced tree.
+::top_cts::read_constraints
+estimate_parasitics -placement
+
 # RESULT PER CORNER
 set pins [::top_cts::engine_pins]
 foreach corner {WC BC} {
@@ -138,6 +318,9 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 # Setup repair works on the worst fifth of the failing endpoints. The long links across the spine read slower at
 # placement's wire estimate than on the layers that global routing gives them, and a repair of every endpoint ran for
 # over twenty minutes without gain.
-repair_timing_helper -repair_tns 20
+# Hold takes about one buffer an endpoint on the input ports and the partitions' outputs, where the late registers of
+# the top's tree meet the partitions' earlier ones: over 13,000 endpoints after the tree, more than the default limit of
+# a fifth of the instances allows (RSZ-0060).
+repair_timing_helper -repair_tns 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
