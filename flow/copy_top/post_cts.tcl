@@ -28,11 +28,12 @@ proc ::top_cts::read_constraints {} {
   set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
   set_clock_groups -physically_exclusive -group [get_clocks {core_clk mgmt_clk}] -group [get_clocks {test_clk shift_clk_*}]
   # Sign-off's shift mode holds scan_en at 1, so every scan flop takes its scan input and no register's D pin is timed
-  # on a shift clock. The flow leaves scan_en free, and its hold repair then chased D-pin misses of up to 321 ps between
-  # the partitions, whose phases come straight from their muxes, and the top's registers behind the core tree (top-cts-3,
-  # second try, 14,589 buffers). The flow drops those paths as sign-off does.
-  set data_pins [get_pins -of_objects [all_registers] -filter "name == D"]
-  set_false_path -from [get_clocks shift_clk_*] -to $data_pins
+  # on a shift clock. The flow leaves scan_en free, and its hold repair then chased D-pin misses of up to 321 ps from
+  # the partitions, whose phases come straight from their muxes, to the top's registers behind the core tree (top-cts-3,
+  # second try, 14,589 buffers). The partitions' chains end at ports, so no shift path starts at a partition and ends
+  # at a top register, and the flow drops those paths. (The same exception written against every D pin of the top
+  # slowed each timing update tenfold.)
+  set_false_path -from [get_cells u_engine_*] -to [get_clocks shift_clk_*]
   set_propagated_clock [all_clocks]
 }
 ::top_cts::read_constraints
