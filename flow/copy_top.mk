@@ -37,11 +37,12 @@ copy_top-place:
 	$(COPY_TOP_ORFS) place
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
-# The route allows congestion and stops detailed routing after ten iterations, so that a layout and its sign-off
+# The route allows congestion and stops detailed routing after three iterations, so that a layout and its sign-off
 # always show where it fails. The repair after global routing is skipped: on the top it went through 26,000 of 76,000
 # nets in 50 minutes without finishing (top-route-1), and the clock tree stage has repaired setup and hold already.
-COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-  DETAILED_ROUTE_END_ITERATION=10 SKIP_INCREMENTAL_REPAIR=1
+# Ten congestion iterations took 33 minutes and left 7,238 overflowed tiles (top-route-2, first try), so three are run.
+COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose' \
+  DETAILED_ROUTE_END_ITERATION=3 SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(COPY_TOP_ROOT)/flow/copy_top/global_route.tcl
 copy_top-grt:
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) grt
 copy_top-route:

@@ -6,6 +6,6 @@ name = "copy_top-shift"
 [power]
 mode = "shift"
 workload = "test=shift"
-from_ns = "bench_shift_start_ns"
-to_ns = "bench_shift_end_ns"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
 macro_mw.fakeregfile_128x64 = 0.2
