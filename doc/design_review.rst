@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Every finding below was
 shown with its failing case and is fixed in the specification unless marked
 open. Rows 13 to 17 come from a second review of the same kind, rows 18 to 20
 from the derivations of the specification, rows 21 to 24 from the protocol
-models, and rows 25 to 39 from the first runs of the flow and the testbench.
+models, and rows 25 to 43 from the first runs of the flow and the testbench.
 The last column names the testbench run (``+test=NAME``) or the run record
 that covers each row, and says where neither exists yet.
 
@@ -306,31 +306,38 @@ that covers each row, and says where neither exists yet.
        the final netlist.
      - high
      - Fixed in the flow: only a buffer whose output reaches the port and
-       nothing else may take the new last flop. On the placed partition the
-       rule changes exactly chain 0's exit. Open in the layout: the partition
-       must be rebuilt from its clock tree.
+       nothing else may take the new last flop. The partition rebuilt from its
+       floorplan passes equivalence, the RTL comparison, the gate-level runs
+       and power under the sign-off command.
      - engine-route-1 (found there by the sign-off command's equiv and power
-       checks)
+       checks), engine-route-2
    * - 34
      - The hold ECO on the routed partition stops in detailed routing on a pin
        of an untouched cell beside a new buffer without an access point
        (DRT-1231): twice on scan enable pins, then, with the scan enable tree
        routed again, on a data pin.
      - medium
-     - Open. The hand-off is the flow's own final database, with 18 fast-corner
-       hold misses of at most 8.0 ps. Next: hold margin at the global route
-       stage, so that no ECO is needed, or an ECO that routes every signal
-       net again from its guides.
-     - engine-route-1
+     - Fixed. The ECO locks every existing cell around legalization, so only
+       the new buffers move, and routes the changed nets again: two rounds
+       routed with no violation, and the second is the hand-off (setup +5.9 ps,
+       hold +6.1 ps under the sign-off command). The flow also takes hold with
+       12 ps to spare at the tree, so the ECO has little to do.
+     - engine-route-1, engine-route-2 (engine-eco-1 and -2)
    * - 35
      - The top's scan and register nets run from the centre of the north edge
        across the middle north partition on M7 alone, and global routing
        leaves about 10,000 tiles overflowed there and at the partition edges.
      - high
-     - Open. The test and register ports move to the spine's ends or the
-       channels, or the top may route on M8 over the partitions. The route
-       goes on with the congestion allowed, to show where it fails.
-     - top-route-1
+     - Open. The scan and register ports now stand over the end columns
+       (top-cts-2). The overflow moved with them: after ten iterations 7,238
+       tiles stay overflowed, most over the north-west partition, on the nets
+       of the register port, whose cells placement put in the 5 um band
+       between the partition row and the north edge, where the only
+       horizontal way east crosses the partition. Next: a placement blockage
+       over the bands beside the partitions, so that the register port sits
+       in the end column or the spine. The route goes on with the congestion
+       allowed, to show where it fails.
+     - top-route-1, top-route-2
    * - 36
      - After the top's tree and its repair (top-cts-1), setup misses by
        253.5 ps on 2,459 endpoints. The worst are clock gate enables: each
@@ -341,11 +348,18 @@ that covers each row, and says where neither exists yet.
        the west read links to engine 5) also cross the die in 45% of the
        period.
      - high
-     - Open. The root gates' enable registers are to be clocked ahead of the
-       tree, at the gate's own clock. The far links need a second register or
-       link stages placed by engine, which changes the link latency that the
-       credit loop and the RTL assertions fix.
-     - top-cts-1
+     - Partly fixed, without an RTL change. Each gate's enable cone, back to
+       its registers, is placed in a row beside the gate, and the read stages
+       of engines 2 to 5 each get a region 38% of the way from the west edge
+       to their partition: neither family is among the failing paths after
+       placement (top-cts-3). Left to placement, the read stages had gone beside
+       their partitions and the inputs missed by 367 ps instead (top-cts-2).
+       Open: with the register port's pins at the west end, the completion
+       status queue went west of the status slots, and the path from a slot
+       through the round-robin pick to the queue misses by 198 ps after the
+       tree (top-cts-3); after placement the write link's data outputs
+       missed their port budget by up to 129 ps.
+     - top-cts-1, top-cts-2, top-cts-3
    * - 37
      - The top's chains join core-clock and management-clock flops. In shift
        mode both trees carry ``shift_clk_0``, but the management tree arrives
@@ -353,9 +367,13 @@ that covers each row, and says where neither exists yet.
        leaves shift hold misses of up to 830 ps (at a status slot's scan
        input) after 10,585 hold buffers.
      - high
-     - Open. The management tree is to be delayed to the core tree's
-       latency, or its flops stitched into chains of their own.
-     - top-cts-1
+     - Fixed in the flow. The management tree's root is delayed until its
+       registers' mean ``shift_clk_0`` arrival meets the ungated core
+       registers' (723.5 against 738.1 ps at SS, top-cts-3). Balanced first on
+       the functional clocks' arrivals it overshot by about 490 ps in shift
+       mode, since the two muxes take the shift clock over different wires
+       (top-cts-2).
+     - top-cts-1, top-cts-2, top-cts-3
    * - 38
      - The descriptor staging registers and ``STATUS_DETAIL`` have no reset,
        while the interface gives them a reset value of 0. From a random start
@@ -378,3 +396,52 @@ that covers each row, and says where neither exists yet.
        command's own power run).
      - ``shift`` on the final netlist (found by the sign-off command's power
        run of ``copy_engine_shift``, engine-route-1)
+   * - 40
+     - The partition's static drop reaches 0.657% on VDD and 0.686% on VSS at
+       the staging macros of the first row, against 0.6%, fed from its 19 M6
+       pin shapes.
+     - medium
+     - Open. The grid over and beside the macro row has not been analysed
+       yet; the partition's power grid must change, which rebuilds it from
+       its floorplan.
+     - engine-route-2 (sign-off command's ir check)
+   * - 41
+     - Five of the 30 mutants drawn over the partition survive every bench
+       run, one short of the bar of 26. Each changes no port in legal use:
+       ``length_ready`` is always set when the write builder's parameter step
+       reads it (1); with the read input gate's test pin stuck at 1 the
+       register reloads the value it holds (8); the second mark group never
+       holds the drain head's beat (18); ``lowest_available`` differs only
+       with all 32 tags busy, and at most 20 are (22); the realigner's
+       residual flag is cleared before it is read after a flush step (29).
+       Probes for each condition in every bench run on all six engines never
+       fired. The earlier note for 18 and the bound of fewer than 20 tags for
+       22 in bench-5 were wrong.
+     - low
+     - Open. The bench catches mutant 26 now (an error completion on tag 11
+       while its descriptor still issues reads); the command proves none of
+       the five equivalent, so the bar is missed at 25 of 30.
+     - ``errors``, engine-route-2
+   * - 42
+     - The top's hold repair after the tree chased misses that no sign-off
+       corner has. With both corners in one session, a generated clock takes
+       the slow corner's latency up to the divider at the fast corner too, and
+       with ``scan_en`` free the flow timed the partitions' outputs into the
+       top's D pins on ``shift_clk_0``, where the partitions take the phase
+       straight from their muxes. The repair stopped at its buffer limit twice
+       (14,589 buffers, up to 355 ps left).
+     - medium
+     - Fixed in the flow: after the tree the shift phases are clocks of their
+       own at the mux inputs, and paths launched by a partition and captured
+       on a shift clock are dropped, as sign-off's shift mode (``scan_en`` at
+       1) does. The repair then finishes (15,694 buffers, top-cts-3).
+     - top-cts-3
+   * - 43
+     - A leaf of the partition's tree served registers up to 98 um away, and
+       one read 67.7 ps of clock slew at TT, against 60 ps.
+     - low
+     - The ECO moves such a pin to the nearest leaf of its own tree. A buffer
+       of its own halfway along the wire mended the slew but pushed the port
+       register past the port skew limit (engine-eco-1). One pin whose own
+       leaf is the nearest still reads 67.4 ps (open).
+     - engine-route-2, engine-eco-1, engine-eco-2

@@ -199,6 +199,56 @@ measure the figure.
      - \-
      - \-
      - top-route-1.rst
+   * - engine-route-2
+     - copy_engine
+     - rebuilt from the floorplan to GDS, sign-off
+     - +22.0
+     - 0
+     - -0.7 (SS, one endpoint)
+     - 0
+     - 0
+     - 11,747
+     - engine-route-2.rst
+   * - engine-eco-2
+     - copy_engine
+     - ECO on the routed partition, sign-off (hand-off)
+     - +5.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 11,747
+     - engine-route-2.rst
+   * - top-cts-2
+     - copy_top
+     - placement and clock tree, stopped in hold repair
+     - -177.5 (placement)
+     - -21,790
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-cts-2.rst
+   * - top-cts-3
+     - copy_top
+     - synthesis to clock tree
+     - -197.9
+     - -34,843
+     - -156.0
+     - \-
+     - \-
+     - \-
+     - top-cts-3.rst
+   * - top-route-2
+     - copy_top
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 7,238 tiles
+     - \-
+     - \-
+     - top-route-2.rst
    * - bench-5
      - copy_top
      - RTL bench, tests for partition mutant survivors

@@ -11,16 +11,18 @@ strips or remaps 8-byte (CRC-16) or 16-byte (CRC-64) protection information at
 one 32-byte beat a cycle, and writes the result on its own write link. ASAP7,
 core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
-![Partition after detailed routing](runs/copy_engine_routed_1.png)
+![Partition after detailed routing](runs/copy_engine_routed_2.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
-partition is routed to GDS with no DRC or router violation and has been run
-through the sign-off command, which fails it (engine-route-1): a scan reorder
-fault in the flow changed one register's data input, fixed in the flow but not
-yet rebuilt, and hold, slew and the partition-level mutant bar miss. The top is
-placed and has its clock tree; its global route overflows over the middle north
-partition and was stopped (top-route-1), so the top has no routed database, GDS
-or sign-off run yet.
+partition is routed to GDS and its ECO is the hand-off (engine-eco-2): under the
+sign-off command it meets setup and hold and passes equivalence, LVS, DRC and
+the gate-level runs, and misses on three items, each listed in
+`signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
+the partition-level mutant bar (25 of 30 against 26, the five survivors change
+no port in legal use) and the clock slew at one register (67.4 ps against
+60 ps). The top has its clock tree (top-cts-3); its global route still
+overflows, now over the north-west partition (top-route-2), so the top has no
+routed database, GDS, flat timing or sign-off run yet.
 
 ## Targets and results
 
@@ -29,19 +31,19 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +12.8 ps routed (sign-off command); top -8.5 ps after placement, -253.5 ps after its tree | engine-route-1, top-cts-1 |
-| Hold at SS and FF, both modes | partition -8.0 ps at FF on 18 endpoints; top -830.3 ps after its tree (shift paths between the clock trees) | engine-route-1, top-cts-1 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -178.0 ps after placement, -197.9 ps after its tree | engine-eco-2, top-cts-3 |
+| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -156.0 ps after its tree's repair (15,694 buffers) | engine-eco-2, top-cts-3 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 48.3 ps SS, 51.8 ps FF (routed); hierarchy about 107 ps at SS after the top's tree, placement parasitics | engine-route-1, top-cts-1 |
-| Clock slew 60 ps at clock pins | partition 66.4 ps at one pin at TT | engine-route-1 |
-| SLVT at most 25% of cells | partition 20.1%, top about 10% after placement | engine-place-1, top-place-1 |
-| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 48.3% at the start, 56.2% routed | engine-route-1 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.9 ps SS, 44.1 ps FF (routed, own script); hierarchy 877.2 to 1017.0 ps at SS after the top's tree, 139.8 ps, placement parasitics | engine-route-2, top-cts-3 |
+| Clock slew 60 ps at clock pins | partition 67.4 ps at one register at TT | engine-route-2 |
+| SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-route-2, top-place-1 |
+| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-route-2 |
 | Chains at most 450 flops, within 10% | 24 partition chains of 434 to 435, 31 top chains of 425 to 426 (2.4% across both levels) | scan-sim-1 |
-| Scan shift through every chain | partition's 24 chains clean on its routed netlist; the whole block's 175 on the top's placement | scan-sim-1 |
+| Scan shift through every chain | partition's 24 chains clean on the routed netlist of engine-route-1; the whole block's 175 on the top's placement; not repeated on engine-eco-2 | scan-sim-1 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | not measured: the workload fails on the partition's final netlist | engine-route-1 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top not measured | engine-route-2 |
 | Idle standard-cell power at most 15% of full load | 0.7% of the workload's lower bound (RTL activity, placed top) | own-checks-1 |
-| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 22 of 30, with tests for three survivors added since and not yet measured by the command; 100% of lines and branches | bench-4, engine-route-1, bench-5 |
+| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 16 of 20; 100% of lines and branches | bench-4, engine-route-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
 The block has six engines, not eight: the placed partition holds 56,053
@@ -50,17 +52,15 @@ instances, so six engines and the top come nearer the planned 228,000 than eight
 115 um spine and four-column outline are kept with six engines (top-place-2).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (33 to 37). The next runs are: the partition again from its
-clock tree with the fixed scan reorder and hold margin taken at global route;
-the top's test and register ports moved off the middle of the north edge, the
-management tree delayed to the core tree and the root gates' enables clocked
-ahead of the tree; then routing, GDS, flat timing and sign-off of the top in
-both modes, with the shift-workload configurations (`signoff/copy_top_shift.toml`,
-`signoff/copy_engine_shift.toml`).
+review's open rows (35, 36, 40, 41, 43). The next runs are: a placement
+blockage over the bands beside the partitions, so that the register port
+leaves the north band, then the top's global and detailed route, GDS, flat
+timing and sign-off in both modes with the shift-workload configurations
+(`signoff/copy_top_shift.toml`, `signoff/copy_engine_shift.toml`); the
+partition's grid over its staging macros.
 
-The hold ECO (`make -f flow/Makefile eco`) does not yet route clean: its
-detailed route stops on pins without access points (DRT-1231), so the hand-off
-is the flow's own final database.
+The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
+on the routed database with the existing cells locked, and routes clean.
 
 ## Building and testing
 
