@@ -984,21 +984,23 @@ Results so far
    * - Protocol models
      - pass, figures below
      - model-1
-   * - Partition, routed, under the sign-off command
-     - setup +12.8 ps, hold -8.0 ps at FF, skew 51.8 ps, no DRC or router
-       violation; fails equivalence and the gate-level runs on a scan reorder
-       fault of the flow (design review row 33)
-     - engine-route-1
+   * - Partition, routed and repaired by its ECO, under the sign-off command
+     - setup +5.9 ps, hold +6.1 ps, skew 44.9 ps, no DRC or router violation,
+       equivalence and gate-level runs pass; open: drop 0.686% at the staging
+       macros, mutants 25 of 30, clock slew 67.4 ps at one register (design
+       review rows 40, 41 and 43)
+     - engine-route-2
    * - Four-state reset simulation, scan shift simulation through every chain
      - pass (the whole block's chains on the top's placement only)
      - scan-sim-1
    * - Top, clock tree
-     - setup -253.5 ps, hold -830.3 ps after repair (design review rows 36
-       and 37)
-     - top-cts-1
+     - setup -197.9 ps, hold -156.0 ps after repair (design review rows 36
+       and 42)
+     - top-cts-3
    * - Top routing, sign-off of the top, IR drop, flat timing
-     - not yet run: the top's global route overflows (design review row 35)
-     - top-route-1
+     - not yet run: the top's global route overflows over the north-west
+       partition (design review row 35)
+     - top-route-2
 
 Protocol models
 ---------------
