@@ -41,6 +41,7 @@ copy_top-cts:
 # always show where it fails. The repair after global routing is skipped: on the top it went through 26,000 of 76,000
 # nets in 50 minutes without finishing (top-route-1), and the clock tree stage has repaired setup and hold already.
 # Ten congestion iterations took 33 minutes and left 7,238 overflowed tiles (top-route-2, first try), so three are run.
+# With the hook the stage still stops, on EST-0005 after the incremental routes (top-route-2, second try).
 COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose' \
   DETAILED_ROUTE_END_ITERATION=3 SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(COPY_TOP_ROOT)/flow/copy_top/global_route.tcl
 copy_top-grt:

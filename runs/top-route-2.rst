@@ -39,8 +39,18 @@ partition, which has no horizontal layer for the top; the cell positions were
 not listed to confirm it. Next: a placement blockage over the bands beside the
 partitions, so that the register port stands in the end column or the spine.
 
-The retry with the hook was stopped during pin access, since it could not reach
-detailed routing, GDS and sign-off within this session. The top therefore has
-no routed database, GDS, flat timing or sign-off run yet.
+A second try ran with the hook and three congestion iterations on 3 threads.
+It left 24,713 overflowed tiles after 22 minutes of global routing, and the
+stage then stopped on EST-0005 (``estimate_parasitics -global_routing`` found
+no global route), after the incremental routes that the hook lets through:
+
+.. code-block:: text
+
+   Total         25222872       5089037           20.18%            42 / 11 / 24713
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+This was not followed up within the session. The top therefore has no routed
+database, GDS, flat timing or sign-off run yet, and the global route stage as
+committed stops there.
 
 .. image:: copy_top_cts_3.png
