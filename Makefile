@@ -5,7 +5,7 @@ help:
 	@echo "make ci          landing checks (bench, mutants, partition placed, early sign-off)"
 	@echo "make bench       the top-level bench under the sign-off command"
 	@echo "make model       the Murphi protocol models (outside CI)"
-	@echo "make engine-STAGE / copy_top-STAGE   flow stages (synth floorplan place cts route final)"
+	@echo "make engine-STAGE / copy_top-STAGE   flow stages (synth floorplan place cts route final; engine-eco)"
 	@echo "make signoff     both levels from a clean checkout to GDS, then the sign-off command"
 
 # LANDING CHECKS
@@ -20,7 +20,7 @@ model:
 	$(MAKE) -C model model
 
 # PARTITION
-ENGINE_TARGETS = synth floorplan place cts route final views place-timing check-floorplan check-placed place-image
+ENGINE_TARGETS = synth floorplan place cts route final eco views place-timing check-floorplan check-placed place-image
 .PHONY: $(addprefix engine-,$(ENGINE_TARGETS))
 $(addprefix engine-,$(ENGINE_TARGETS)): engine-%:
 	$(MAKE) -f flow/Makefile $*
@@ -33,7 +33,9 @@ include flow/checks_own.mk
 # SIGN-OFF
 .PHONY: signoff
 signoff:
-	$(MAKE) engine-final engine-views
+	$(MAKE) engine-final
+	$(MAKE) engine-eco
+	$(MAKE) engine-views
 	$(MAKE) copy_top-final
 	status=0; \
 	for config in copy_engine copy_engine_shift copy_top copy_top_shift; do signoff run signoff/$$config.toml || status=1; done; \
