@@ -115,6 +115,6 @@ $(copy_top_results)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(P
 $(copy_top_results)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL)
 $(copy_top_results)/2_4_floorplan_pdn.odb: $(PDN_TCL)
 $(copy_top_results)/3_3_place_gp.odb: $(COPY_TOP_FLOW)/config.mk $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
-  $(COPY_TOP_FLOW)/release_regions.tcl $(COPY_TOP_FLOW)/port_buffers.tcl $(COPY_TOP_FLOW)/clock_cells.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+  $(COPY_TOP_FLOW)/release_regions.tcl $(COPY_TOP_FLOW)/band_blockages.tcl $(COPY_TOP_FLOW)/port_buffers.tcl $(COPY_TOP_FLOW)/clock_cells.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 $(copy_top_results)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(copy_top_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COPY_TOP_FLOW)/flow.sdc

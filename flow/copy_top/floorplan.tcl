@@ -41,3 +41,4 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   puts [format "%s at (%.3f, %.3f) %s" [$inst getName] $x $y $orientation]
 }
+

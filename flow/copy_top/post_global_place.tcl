@@ -1,3 +1,6 @@
+source $::env(COPY_TOP_FLOW)/band_blockages.tcl
+::top_bands::close
+::top_bands::clear "global placement"
 source $::env(COPY_TOP_FLOW)/release_regions.tcl
 source $::env(COPY_TOP_FLOW)/port_buffers.tcl
 source $::env(COPY_TOP_FLOW)/clock_cells.tcl

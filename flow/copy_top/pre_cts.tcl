@@ -6,3 +6,8 @@ set_wire_rc -clock -layer M5
 # has already buffered from the divider to the muxes. They are hidden from it: the shift clocks are deleted here and
 # come back when the clock tree hook reads the constraints again.
 delete_generated_clock [get_clocks shift_clk_*]
+
+# BANDS BESIDE THE PARTITIONS
+# The tree's buffers and the repair's leave the bands and the partitions before each legalization.
+source $::env(COPY_TOP_FLOW)/band_blockages.tcl
+::top_bands::wrap_legalization
