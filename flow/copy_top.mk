@@ -37,15 +37,16 @@ copy_top-place:
 	$(COPY_TOP_ORFS) place
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
-# The route allows congestion and stops detailed routing after three iterations, so that a layout and its sign-off
-# always show where it fails. The repair after global routing is
+# The route allows congestion and stops detailed routing after its first iteration, so that a layout and its sign-off
+# always show where it fails. On 14,093 overflowed tiles the first iteration took 47 minutes and left 48,840
+# violations, and the second reached a fifth of the die in 14 minutes (top-route-3). The repair after global routing is
 # skipped: on the top it went through 26,000 of 76,000 nets in 50 minutes without finishing (top-route-1), and the
 # clock tree stage has repaired setup and hold already. Three congestion iterations are run: ten took 33 minutes and
 # still left 7,238 overflowed tiles (top-route-2). The platform has no antenna diode, so antenna repair adds none
 # (GRT-0246); run all the same, it left the stage without a global route for the parasitics that follow it
 # (EST-0005, top-route-2, second try), and it is skipped.
 COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose' \
-  DETAILED_ROUTE_END_ITERATION=3 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
+  DETAILED_ROUTE_END_ITERATION=1 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
   PRE_GLOBAL_ROUTE_TCL=$(COPY_TOP_ROOT)/flow/copy_top/global_route.tcl
 copy_top-grt:
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) grt

@@ -64,8 +64,18 @@ proc ::top_bands::clear { label } {
       foreach partition $partitions {
         lassign $partition x0 y0 x1 y1 orient
         if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
+          # Over a partition only M7 runs, north to south, so a cell goes to the spine below or above it; a side
+          # edge serves only a cell that stands within reach of it, since a cell moved sideways far from its nets
+          # pulls them across the partition on tracks that it has none of (top-route-3).
           set spine_y [expr { $orient eq "R0" ? $y0 - $halo - $height : $y1 + $halo }]
-          set target [list [list [expr { $x0 - $halo - $width }] $y] [list [expr { $x1 + $halo }] $y] [list $x $spine_y]]
+          set target [list [list $x $spine_y]]
+          set reach [expr { 10 * $micron }]
+          if { $x + $width - $x0 <= $reach } {
+            lappend target [list [expr { $x0 - $halo - $width }] $y]
+          }
+          if { $x1 - $x <= $reach } {
+            lappend target [list [expr { $x1 + $halo }] $y]
+          }
           break
         }
       }
