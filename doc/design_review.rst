@@ -329,15 +329,20 @@ that covers each row, and says where neither exists yet.
        leaves about 10,000 tiles overflowed there and at the partition edges.
      - high
      - Open. The scan and register ports now stand over the end columns
-       (top-cts-2). The overflow moved with them: after ten iterations 7,238
-       tiles stay overflowed, most over the north-west partition, on the nets
-       of the register port, whose cells placement put in the 5 um band
-       between the partition row and the north edge, where the only
-       horizontal way east crosses the partition. Next: a placement blockage
-       over the bands beside the partitions, so that the register port sits
-       in the end column or the spine. The route goes on with the congestion
-       allowed, to show where it fails.
-     - top-route-1, top-route-2
+       (top-cts-2). The overflow moved with them, over the north-west
+       partition, on the register port's nets, whose cells stood in the band
+       between the partition row and the north edge (top-route-2, 7,238 tiles
+       after ten iterations). The bands beside the partitions are now closed
+       to placement after global placement, and each legalization first moves
+       cells out of the bands and off the partitions, toward the spine: the
+       vertical overflow on M3 fell from 13,475 to 607 tiles (top-route-3),
+       but 13,776 tiles of overflow stay, most of them horizontal in the
+       spine, whose horizontal tracks carry every link that crosses the die,
+       and about 700 where the clock, reset and test nets from the centre of
+       the north edge cross the middle north partition below M7. The first
+       detailed route iteration left 44,413 violations. The top is routed
+       with the congestion allowed, to show where it fails.
+     - top-route-1, top-route-2, top-route-3
    * - 36
      - After the top's tree and its repair (top-cts-1), setup misses by
        253.5 ps on 2,459 endpoints. The worst are clock gate enables: each

@@ -37,9 +37,10 @@ copy_top-place:
 	$(COPY_TOP_ORFS) place
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
-# The route allows congestion and stops detailed routing after its first iteration, so that a layout and its sign-off
-# always show where it fails. On 14,093 overflowed tiles the first iteration took 47 minutes and left 48,840
-# violations, and the second reached a fifth of the die in 14 minutes (top-route-3). The repair after global routing is
+# The route allows congestion and stops detailed routing after its second iteration (an end iteration of 1 runs
+# iterations 0 and 1), so that a layout and its sign-off always show where it fails. On 14,093 overflowed tiles the
+# first iteration took 47 minutes and left 48,840 violations, and the second reached a fifth of the die in 14 minutes
+# (top-route-3). The repair after global routing is
 # skipped: on the top it went through 26,000 of 76,000 nets in 50 minutes without finishing (top-route-1), and the
 # clock tree stage has repaired setup and hold already. Three congestion iterations are run: ten took 33 minutes and
 # still left 7,238 overflowed tiles (top-route-2). The platform has no antenna diode, so antenna repair adds none

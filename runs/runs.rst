@@ -259,3 +259,33 @@ measure the figure.
      - \-
      - \-
      - bench-5.rst
+   * - scan-sim-2
+     - copy_engine
+     - chain map and scan shift on the hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - scan-sim-2.rst
+   * - top-route-3 (run A)
+     - copy_top
+     - first detailed route iteration, stopped in the second
+     - -224.4 (tree)
+     - -22,192 (tree)
+     - -122.7 (tree)
+     - 14,093
+     - 48,840
+     - \-
+     - top-route-3.rst
+   * - top-route-3 (run B)
+     - copy_top
+     - detailed route, second iteration
+     - -204.0 (tree)
+     - -21,111 (tree)
+     - -128.6 (tree)
+     - 13,776
+     - 44,413 (first iteration)
+     - \-
+     - top-route-3.rst

@@ -20,9 +20,11 @@ the gate-level runs, and misses on three items, each listed in
 `signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
 the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port in legal use) and the clock slew at one register (67.4 ps against
-60 ps). The top has its clock tree (top-cts-3); its global route still
-overflows, now over the north-west partition (top-route-2), so the top has no
-routed database, GDS, flat timing or sign-off run yet.
+60 ps). The top is in detailed routing (top-route-3): with the bands beside
+the partitions closed to placement its global route ends with 13,776
+overflowed tiles, most in the spine, and the first detailed route iteration
+left 44,413 violations. It has no final database, GDS, flat timing or sign-off
+run yet.
 
 ## Targets and results
 
@@ -31,15 +33,15 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -178.0 ps after placement, -197.9 ps after its tree | engine-eco-2, top-cts-3 |
-| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -156.0 ps after its tree's repair (15,694 buffers) | engine-eco-2, top-cts-3 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -178.0 ps after placement, -204.0 ps after its tree | engine-eco-2, top-route-3 |
+| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -128.6 ps after its tree's repair (14,811 buffers) | engine-eco-2, top-route-3 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.9 ps SS, 44.1 ps FF (routed, own script); hierarchy 877.2 to 1017.0 ps at SS after the top's tree, 139.8 ps, placement parasitics | engine-route-2, top-cts-3 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.9 ps SS, 44.1 ps FF (routed, own script); hierarchy 836.5 to 955.6 ps at SS after the top's tree, 119.1 ps (100.1 ps at FF), placement parasitics | engine-route-2, top-route-3 |
 | Clock slew 60 ps at clock pins | partition 67.4 ps at one register at TT | engine-route-2 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-route-2, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-route-2 |
 | Chains at most 450 flops, within 10% | 24 partition chains of 434 to 435, 31 top chains of 425 to 426 (2.4% across both levels) | scan-sim-1 |
-| Scan shift through every chain | partition's 24 chains clean on the routed netlist of engine-route-1; the whole block's 175 on the top's placement; not repeated on engine-eco-2 | scan-sim-1 |
+| Scan shift through every chain | partition's 24 chains clean on the hand-off netlist of engine-eco-2; the whole block's 175 on the top's placement only | scan-sim-2, scan-sim-1 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
 | Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top not measured | engine-route-2 |
 | Idle standard-cell power at most 15% of full load | 0.7% of the workload's lower bound (RTL activity, placed top) | own-checks-1 |
@@ -52,12 +54,12 @@ instances, so six engines and the top come nearer the planned 228,000 than eight
 115 um spine and four-column outline are kept with six engines (top-place-2).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 43). The next runs are: a placement
-blockage over the bands beside the partitions, so that the register port
-leaves the north band, then the top's global and detailed route, GDS, flat
-timing and sign-off in both modes with the shift-workload configurations
-(`signoff/copy_top_shift.toml`, `signoff/copy_engine_shift.toml`); the
-partition's grid over its staging macros.
+review's open rows (35, 36, 40, 41, 43). The next runs are: the top's final
+report, GDS, flat timing and sign-off in both modes with the shift-workload
+configurations (`signoff/copy_top_shift.toml`); the clock, reset and test pins
+off the middle north partition and more of the spine's horizontal tracks for
+the links, to clear the top's global route; the partition's grid over its
+staging macros.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean.
@@ -67,8 +69,8 @@ on the routed database with the existing cells locked, and routes clean.
 The test command is `bash .ci/run` (it runs `make ci`): the bench, coverage and
 mutants under the sign-off command, the partition through global placement with
 the floorplan and constraint checks, and the early sign-off of both levels. On a
-fresh clone it passed all eleven steps in about 27 minutes while other runs
-shared the machine (engine placement 14 minutes, coverage and mutants 13).
+fresh clone it passed all eleven steps in about 37 minutes while other runs
+shared the machine (coverage and mutants 13.5 minutes).
 
 | Command | What it does |
 |---|---|
