@@ -77,6 +77,41 @@ the register port's write data inputs, whose registers hang about 95 ps of
 wire buffers below the management tree's other registers (read on top-cts-3's
 database at FF).
 
+After the repair, an own scan of run B's tree database at FF (placement
+parasitics, ``find_timing_paths -path_delay min``, one path an endpoint) found
+3,544 endpoints still failing hold, grouped by the first two levels of their
+start and end names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start -> end
+     - Endpoints
+     - Worst (ps)
+   * - link stage -> link stage
+     - 1,874
+     - -59.2
+   * - descriptor queue -> descriptor dispatch
+     - 444
+     - -62.2
+   * - ``fab_rd_data`` -> link stage
+     - 342
+     - -23.2
+   * - descriptor dispatch -> descriptor queue
+     - 156
+     - -15.6
+   * - completion status queue -> itself
+     - 136
+     - -61.3
+   * - each partition -> its link stage
+     - 43 or 44 each
+     - -52.1 to -92.8
+   * - ``reg_wdata``, ``reg_addr`` -> register port
+     - 33
+     - -107.5
+
+The scan did not separate the functional and shift clocks' paths.
+
 Global route
 ------------
 
@@ -159,8 +194,20 @@ and 1. Run B's first iteration took 47 minutes and left 44,413 violations
    [INFO DRT-0199]   Number of violations = 44413.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-Its second iteration was still running when this record was written; the
-final report, GDS, flat timing and sign-off of the top follow it.
+The second iteration took 58 minutes and left 17,646 (1 hour 54 minutes for
+the stage, 30 GB at its peak):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    683      0    472      0     71      0     39      0
+   EOL                  0    464      0    360      0    367      0    107      0     22      0      6
+   Metal Spacing      153    313      0   1224      0    477      0    111      0     23      0      8
+   Short                0   1675     96    969     33   1865     27    199      5    388      2      9
+   eolKeepOut           0   2196      0   1281      0   2433      0    597      0    169      0     21
+   Total wire length = 2942074 um (M7 27,787 um)
+
+FINAL_RESULT
 
 Next: the clock, reset and test pins off the partition; fewer links across the
 spine, or more of its horizontal tracks for them; the status queue beside the

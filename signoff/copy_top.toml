@@ -40,6 +40,12 @@ module = "source_realigner"
 text = ["if (final_step && !last_consumed_finish) begin"]
 reason = "a descriptor's reads end with its last source byte, so the step that completes its last sector always consumes the drain's finish beat; the branch only guards against a drain stream longer than its descriptor"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port decodes word addresses: reg_addr is a byte address whose bits 1 and 0 are ignored (Copy engine block interface, Top ports)"
+
 # SCAN
 # The flow swaps every flop for its scan twin (all but the shift clock divider's, at the top) and stitches the chains by
 # placement. The RTL has the scan ports, with its outputs tied low.
