@@ -40,6 +40,56 @@ module = "source_realigner"
 text = ["if (final_step && !last_consumed_finish) begin"]
 reason = "a descriptor's reads end with its last source byte, so the step that completes its last sector always consumes the drain's finish beat; the branch only guards against a drain stream longer than its descriptor"
 
+# CLOCK DOMAIN CROSSINGS
+# core_clk and mgmt_clk are asynchronous; they meet only in the two asynchronous FIFOs, the single-bit control
+# synchronizers and the reset synchronizers (Copy engine block specification, Top and Resets).
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_reset_sync.stage_1"]
+reason = "core_rst_n is asynchronous; it asserts at once and releases through its two-flop reset synchronizer on core_clk (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_reset_control.u_mgmt_reset_sync.stage_1"]
+reason = "mgmt_rst_n is asynchronous; it asserts at once and releases through its two-flop reset synchronizer on mgmt_clk (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine_*.busy", "u_register_port.engine_enable", "u_reset_control.core_announce", "u_reset_control.core_queue_clear", "u_reset_control.mgmt_queue_clear"]
+reason = "level signals, one synchronizer a bit: engine busy flags to the register port, the CONTROL enable mask to the core, and each domain's reset and queue clear into the other (specification, Dispatch and Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_dispatch.u_queue.write_gray", "u_descriptor_dispatch.u_queue.write_binary[2]", "u_descriptor_dispatch.u_queue.read_gray", "u_descriptor_dispatch.u_queue.read_binary[2]"]
+gated_by = ["u_reset_control.core_queue_clear", "u_reset_control.mgmt_queue_clear"]
+reason = "the descriptor FIFO's Gray pointers; synthesis merged each pointer's top Gray bit with the equal top bit of its binary count; each domain's queue clear empties its side's pointer synchronizers whole (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_completion_status.u_queue.write_gray", "u_completion_status.u_queue.write_binary[3]", "u_completion_status.u_queue.read_gray", "u_completion_status.u_queue.read_binary[3]"]
+gated_by = ["u_reset_control.core_queue_clear", "u_reset_control.mgmt_queue_clear"]
+reason = "the status FIFO's Gray pointers; synthesis merged each pointer's top Gray bit with the equal top bit of its binary count; each domain's queue clear empties its side's pointer synchronizers whole (specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_descriptor_dispatch.u_queue.entry[*].word"]
+to = ["u_descriptor_dispatch.desc_data"]
+reason = "descriptor FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_completion_status.u_queue.entry[*].word"]
+to = ["u_register_port.reg_rdata", "u_register_port.u_status_detail.data_out"]
+reason = "status FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine_*.scan_in"]
+reason = "scan_in is read only in shift mode; in the functional mode scan_en holds every scan flop on its functional input"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
