@@ -450,3 +450,49 @@ that covers each row, and says where neither exists yet.
        register past the port skew limit (engine-eco-1). One pin whose own
        leaf is the nearest still reads 67.4 ps (open).
      - engine-route-2, engine-eco-1, engine-eco-2
+   * - 44
+     - The top's sign-off configuration listed no clock domain crossing, so
+       the crossings check found 1,615 unlisted (top-signoff-1, shift
+       workload run).
+     - medium
+     - Fixed: the reset synchronizers, the control synchronizers, both FIFOs'
+       Gray pointers with their queue clears, the FIFO words (qualified) and
+       ``scan_in`` into the partitions (static) are listed with their
+       reasons, and ``signoff run --only crossings`` passes on the routed
+       top.
+     - top-signoff-1
+   * - 45
+     - The bands beside the partitions lose their tap cells when they are
+       closed to placement, but the filler step still fills their rows: 406
+       fillers stand up to 222.4 um from a tap.
+     - low
+     - Open. The bands' rows should be cut when the bands are closed.
+     - top-signoff-1
+   * - 46
+     - The staggered-shift workload fails on the top's final netlist: the
+       partitions run as RTL beside a gate-level top whose link-stage flops
+       shift, so a partition counts the credits and ready beats that the
+       shifting stages present, and its assertions fire (the write builder's
+       credit bound at 226 ns; ``a_read_ready`` in the gate-level runs). Power
+       and drop in that workload are not measured.
+     - medium
+     - Open. The partition's final netlist as its model in the top's
+       gate-level runs, or assertions that stand down in test mode.
+     - top-signoff-1
+   * - 47
+     - ``test_mode`` reaches the partitions' clock muxes from the centre of
+       the north edge unbuffered, with 3.1 ns of slew at SS against 320 ps.
+     - medium
+     - Open. The net is held constant in every sign-off mode, and the flow
+       leaves it unrepaired; it needs buffering like any other net.
+     - top-signoff-1
+   * - 48
+     - Flat timing on the routed top misses by 463.5 ps at SS on the
+       descriptor data from the dispatch to the easternmost partitions, and
+       hold by up to 253 ps, with the hierarchy's clock arrivals 259.8 ps
+       apart at SS.
+     - high
+     - Open. The top's tree is balanced at placement parasitics; on the
+       routed layout its arrivals spread further. The dispatch needs its
+       registers near the partitions it feeds, or a link stage.
+     - top-signoff-1

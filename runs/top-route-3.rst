@@ -207,7 +207,10 @@ the stage, 30 GB at its peak):
    eolKeepOut           0   2196      0   1281      0   2433      0    597      0    169      0     21
    Total wire length = 2942074 um (M7 27,787 um)
 
-FINAL_RESULT
+The final report and GDS followed (``make copy_top-final``, about 15
+minutes). Sign-off and the own checks on this layout are in top-signoff-1.
+
+.. image:: copy_top_routed_3.png
 
 Next: the clock, reset and test pins off the partition; fewer links across the
 spine, or more of its horizontal tracks for them; the status queue beside the

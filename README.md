@@ -13,6 +13,8 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after detailed routing](runs/copy_engine_routed_2.png)
 
+![Top after detailed routing, with its violations marked](runs/copy_top_routed_3.png)
+
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
 partition is routed to GDS and its ECO is the hand-off (engine-eco-2): under the
 sign-off command it meets setup and hold and passes equivalence, LVS, DRC and
@@ -20,11 +22,14 @@ the gate-level runs, and misses on three items, each listed in
 `signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
 the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port in legal use) and the clock slew at one register (67.4 ps against
-60 ps). The top is in detailed routing (top-route-3): with the bands beside
-the partitions closed to placement its global route ends with 13,776
-overflowed tiles, most in the spine, and the first detailed route iteration
-left 44,413 violations. It has no final database, GDS, flat timing or sign-off
-run yet.
+60 ps). The top is routed to GDS (top-route-3): with the bands beside the
+partitions closed to placement, its global route still leaves 13,776 overflowed
+tiles, most in the spine, and its detailed route stops after two iterations
+with 17,646 violations. Under the sign-off command in both workloads
+(top-signoff-1) it misses on timing (setup -443.8 ps at SS, hold -209.1 ps),
+signal slew, routing and the checks that follow from them, each listed in
+`signoff/pending`; the whole block's 175 chains shift clean on the final
+netlists.
 
 ## Targets and results
 
@@ -33,18 +38,18 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -178.0 ps after placement, -204.0 ps after its tree | engine-eco-2, top-route-3 |
-| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -128.6 ps after its tree's repair (14,811 buffers) | engine-eco-2, top-route-3 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -443.8 ps routed (sign-off command, SS), -463.5 ps flat | engine-eco-2, top-signoff-1 |
+| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -209.1 ps routed (sign-off command, SS), -454.9 ps flat (shift, SS) | engine-eco-2, top-signoff-1 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.9 ps SS, 44.1 ps FF (routed, own script); hierarchy 836.5 to 955.6 ps at SS after the top's tree, 119.1 ps (100.1 ps at FF), placement parasitics | engine-route-2, top-route-3 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.9 ps SS, 44.1 ps FF (routed, own script); hierarchy 259.8 ps SS, 238.6 ps FF on the routed top (own script) | engine-route-2, top-signoff-1 |
 | Clock slew 60 ps at clock pins | partition 67.4 ps at one register at TT | engine-route-2 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-route-2, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-route-2 |
-| Chains at most 450 flops, within 10% | 24 partition chains of 434 to 435, 31 top chains of 425 to 426 (2.4% across both levels) | scan-sim-1 |
-| Scan shift through every chain | partition's 24 chains clean on the hand-off netlist of engine-eco-2; the whole block's 175 on the top's placement only | scan-sim-2, scan-sim-1 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-1 |
+| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-1, scan-sim-2 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
 | Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top not measured | engine-route-2 |
-| Idle standard-cell power at most 15% of full load | 0.7% of the workload's lower bound (RTL activity, placed top) | own-checks-1 |
+| Idle standard-cell power at most 15% of full load | 2.5% of the workload's lower bound (RTL activity, routed top) | top-signoff-1 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 16 of 20; 100% of lines and branches | bench-4, engine-route-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
@@ -54,12 +59,13 @@ instances, so six engines and the top come nearer the planned 228,000 than eight
 115 um spine and four-column outline are kept with six engines (top-place-2).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 43). The next runs are: the top's final
-report, GDS, flat timing and sign-off in both modes with the shift-workload
-configurations (`signoff/copy_top_shift.toml`); the clock, reset and test pins
-off the middle north partition and more of the spine's horizontal tracks for
-the links, to clear the top's global route; the partition's grid over its
-staging macros.
+review's open rows (35, 36, 40, 41, 43, 45 to 48). The next runs are: the
+clock, reset and test pins off the middle north partition and more of the
+spine's horizontal tracks for the links, to clear the top's global route; the
+descriptor dispatch's registers near the partitions it feeds; the top's tree
+balanced on the routed layout; the bands' rows cut; the partition's netlist as
+its model in the top's gate-level runs; the partition's grid over its staging
+macros.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean.
