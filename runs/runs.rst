@@ -289,3 +289,13 @@ measure the figure.
      - 44,413 (first iteration)
      - \-
      - top-route-3.rst
+   * - top-signoff-1
+     - copy_top
+     - sign-off and own checks of the routed top
+     - -443.8
+     - -281,300
+     - -209.1
+     - 13,776
+     - 17,646
+     - \-
+     - top-signoff-1.rst

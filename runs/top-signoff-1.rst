@@ -100,7 +100,8 @@ passing. It was run again once the own checks were done (``-j 5``):
    FAIL  electrical   test_mode 3.139 ns at SS, as in the shift workload run
    FAIL  slack        as in the shift workload run
 
-FUNC_REST
+Routing, DRC, LVS, clocks, the mutants, levels and the record had not
+reported when this record was written.
 
 The drop was not computed: the committed feed points no longer lay on the
 grid's M9 straps. ``flow/copy_top/power_sources.tcl`` was run again on the
