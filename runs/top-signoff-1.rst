@@ -102,8 +102,8 @@ passing. It was run again once the own checks were done (``-j 5``):
 
 Routing, DRC, LVS, clocks, the mutants, levels and the record had not
 reported when this record was written: after 62 minutes DRC had finished 115
-of its 594 windows, at three at a time, so the run could not end within the
-session and gives no verdict. The clocks figures in ``signoff/pending`` come
+of its 594 windows, at three at a time; the run could not end within the
+session, was stopped, and gives no verdict. The clocks figures in ``signoff/pending`` come
 from the shift workload run, which judged the same layout and modes.
 
 The drop was not computed: the committed feed points no longer lay on the
