@@ -37,9 +37,11 @@ copy_top-place:
 	$(COPY_TOP_ORFS) place
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
-# The route allows congestion and stops detailed routing after its fourth iteration (an end iteration of 3 runs
-# iterations 0 to 3), so that a layout and its sign-off always show where it fails within the session. With a global
-# route overflow of 14,093 the first iteration took 47 minutes and left 48,840 violations (top-route-3). Global routing
+# The route allows congestion and stops detailed routing after its sixth iteration (an end iteration of 5 runs
+# iterations 0 to 5), so that a layout and its sign-off always show where it fails within the session. With a global
+# route overflow of 14,093 the first iteration took 47 minutes and left 48,840 violations (top-route-3); without
+# overflow, four iterations took 2 hours 33 minutes, and the fourth still took 5,906 violations down to 1,830 in 11
+# minutes (top-route-4). Global routing
 # runs ten congestion iterations: with the 160 um spine, three left an overflow of 2,792 along the south partitions'
 # spine edge, where the read links' wire buffers run east, and ten left none (17 minutes, top-route-4). The repair after
 # global routing is skipped: on the top it went through 26,000 of 76,000 nets in 50 minutes without finishing
@@ -47,7 +49,7 @@ copy_top-cts:
 # antenna repair adds none (GRT-0246); run all the same, it left the stage without a global route for the parasitics
 # that follow it (EST-0005, top-route-2, second try), and it is skipped.
 COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-  DETAILED_ROUTE_END_ITERATION=3 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
+  DETAILED_ROUTE_END_ITERATION=5 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
   PRE_GLOBAL_ROUTE_TCL=$(COPY_TOP_ROOT)/flow/copy_top/global_route.tcl
 copy_top-grt:
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) grt
@@ -55,6 +57,21 @@ copy_top-route:
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) route
 copy_top-final:
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) finish
+
+# ECO
+# Slew and hold repair on the routed top with its extracted parasitics, in a flow variant of its own, which then gets
+# the final report and GDS (eco.tcl). Its detailed route stops after the same iteration as the top's own.
+COPY_TOP_ECO_RESULTS = $(COPY_TOP_WORK)/results/asap7/copy_top/eco
+.PHONY: copy_top-eco
+copy_top-eco:
+	mkdir -p $(COPY_TOP_ECO_RESULTS)
+	rm -f $(COPY_TOP_ECO_RESULTS)/6_1_fill.odb $(COPY_TOP_ECO_RESULTS)/6_1_fill.sdc
+	for kind in odb sdc spef; do cp $(COPY_TOP_RESULTS)/6_final.$$kind $(COPY_TOP_ECO_RESULTS)/6_0_routed.$$kind; done
+	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(COPY_TOP_ROOT)/flow/copy_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=6 ECO_ROUTE_END_ITERATION=5
+	test -f $(COPY_TOP_ECO_RESULTS)/6_1_fill.odb
+	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(COPY_TOP_ECO_RESULTS)/6_1_fill.sdc $(COPY_TOP_ECO_RESULTS)/6_final.sdc
 
 # EARLY PARTITION VIEWS
 # One corner a session, in the partition's own flow setup.

@@ -139,7 +139,67 @@ proc ::top_bands::close {} {
     odb::dbBlockage_create $block {*}$band
   }
   set cut [::top_bands::cut_rows $bands]
-  puts "Band blockages: [llength $bands] bands closed, $taps tap cells in them removed, $cut rows cut at their edges"
+  set added [::top_bands::tap_row_ends $bands]
+  puts "Band blockages: [llength $bands] bands closed, $taps tap cells in them removed, $cut rows cut at their edges,\
+    $added tap cells added at the cut ends"
+}
+
+# The short row segments in the channels between two bands kept no tap cell, since the tap pitch put theirs in the
+# bands: 412 cells there stood on a well without a tap, and 5 n-wells reached no tap in layout versus schematic
+# (top-signoff-2). Each row end that a band cut gets a tap cell of the floorplan's own kind, as the tap cell insertion
+# puts one at every row end; returns the number added.
+proc ::top_bands::tap_row_ends { bands } {
+  set block [ord::get_db_block]
+  set master ""
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [string match TAP_* [$inst getName]] } {
+      set master [$inst getMaster]
+      lappend taps [$inst getBBox]
+    }
+  }
+  if { $master eq "" } {
+    error "band blockages: no tap cell in the floorplan to copy"
+  }
+  set width [$master getWidth]
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ends {}
+    foreach band $bands {
+      lassign $band x0 y0 x1 y1
+      if { [$box yMin] >= $y1 || [$box yMax] <= $y0 } {
+        continue
+      }
+      # A segment west of the band ends at most one site short of it; one east of it starts at most one site on.
+      if { [$box xMax] <= $x0 && $x0 - [$box xMax] < [$row getSpacing] } {
+        lappend ends [expr { [$box xMax] - $width }]
+      }
+      if { [$box xMin] >= $x1 && [$box xMin] - $x1 < [$row getSpacing] } {
+        lappend ends [$box xMin]
+      }
+    }
+    foreach x $ends {
+      set taken 0
+      foreach tap $taps {
+        if { [$tap xMin] < $x + $width && [$tap xMax] > $x && [$tap yMin] < [$box yMax] && [$tap yMax] > [$box yMin] } {
+          set taken 1
+          break
+        }
+      }
+      if { $taken } {
+        continue
+      }
+      set inst [odb::dbInst_create $block $master TAP_band_end_$added]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend taps [$inst getBBox]
+      incr added
+    }
+  }
+  global_connect
+  return $added
 }
 
 # Cuts every row that crosses a band into the parts west and east of it, on the row's own sites; returns the number

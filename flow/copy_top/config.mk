@@ -91,6 +91,11 @@ export POST_GLOBAL_PLACE_TCL = $(COPY_TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COPY_TOP_FLOW)/place_repair_timing.tcl
 export COPY_TOP_PLACE_TNS_PERCENT ?= 10
 export SKIP_REPORT_METRICS = 1
+# The completion status and the descriptor dispatch are drawn into squares after global placement
+# (unit_clusters.tcl). At the placement density of 0.5, the tree's, repair's and hold buffers came on top, and most of
+# the 1,830 detailed route violations and of the 136 shorts that layout versus schematic found stood in the two
+# squares (top-route-4, top-signoff-2). The squares hold their cells at 0.35, which makes each side 20% longer.
+export COPY_TOP_UNIT_DENSITY = 0.35
 
 # CLOCK TREE
 # The partitions' clock pins and the top's registers are balanced by hand after the tree (post_cts.tcl), against the

@@ -42,7 +42,10 @@ add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 
 # PARTITIONS
-# Each partition's M6 straps are its supply pins, joined by the M7 straps that cross it.
+# Each partition's M6 straps are its supply pins, joined by the M7 straps that cross it. The grid's halo, within which
+# the top's own straps stop, is half the rows' halo: at the rows' 1.08 um the spine's M5 straps stopped one rail short
+# of the row beside each partition, whose VDD rail then fed from the channels alone and dropped by 57.4% under
+# sign-off (top-signoff-2).
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {copy_engine} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}

@@ -328,6 +328,21 @@ repair_design
 # Hold takes about one buffer an endpoint on the input ports and the partitions' outputs, where the late registers of
 # the top's tree meet the partitions' earlier ones: over 13,000 endpoints after the tree, more than the default limit of
 # a fifth of the instances allows (RSZ-0060).
+#
+# The repair's gate cloning copied the management clock's mux to share its load, and the copy left 28 registers with
+# no clock in shift mode (top-signoff-2). The clock muxes and clock gates, each the one cell of its wrapper, stay as
+# they are through the repair; their nets may still be buffered.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match */u_cell [$inst getName]] && [regexp {^(ICG|AO22)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+if {$held == 0} {
+  error "clock cells: no clock mux or gate cell found"
+}
+puts "Clock cells: $held clock mux and gate cells held through the timing repair"
 repair_timing_helper -repair_tns 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

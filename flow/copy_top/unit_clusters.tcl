@@ -4,7 +4,7 @@
 # paths from a status slot through the round-robin pick to the queue entries then crossed the spine twice in one cycle
 # (-536.9 ps at placement, top-route-4). Once global placement is done, each unit's cells are drawn together about the
 # mean position of the engine pins it serves, in the spine's half named for it, into a square that holds the unit's
-# cell area at the placement density. Positions keep their order: each coordinate is scaled about the unit's median,
+# cell area at COPY_TOP_UNIT_DENSITY. Positions keep their order: each coordinate is scaled about the unit's median,
 # and the detail placement legalizes the result. The wires from the link stages and to the register port then take
 # the distance, each in a cycle of its own.
 namespace eval ::top_units {}
@@ -56,7 +56,7 @@ proc ::top_units::gather { prefix pin_pattern half } {
   }
 
   # The square and its centre
-  set side [expr { sqrt($area / $::env(PLACE_DENSITY)) }]
+  set side [expr { sqrt($area / $::env(COPY_TOP_UNIT_DENSITY)) }]
   set halo [expr { int(2 * $micron) }]
   set middle [expr { ($spine_bottom + $spine_top) / 2 }]
   if { $half eq "north" } {

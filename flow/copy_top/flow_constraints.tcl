@@ -1,0 +1,53 @@
+# The flow's constraints after the clock tree, in both modes at once. With both corners in one session, a generated
+# clock takes the slow corner's latency up to the divider at the fast corner too, so the hold repair chased shift-mode
+# misses of up to 355 ps that no single corner has, and stopped at its buffer limit after 14,589 buffers (top-cts-3,
+# first try). The flow times each shift phase as a clock of its own at its mux inputs, with the divider's waveform.
+# Sign-off keeps the generated clocks, one corner at a time. The clock tree hook reads them again once the tree is
+# balanced, since the port budgets count from the mean clock arrival, and the ECO reads them on the routed top.
+namespace eval ::top_constraints {}
+
+proc ::top_constraints::read {} {
+  set ::clock_tree_built 1
+  uplevel #0 {read_sdc $::env(COPY_TOP_SDC)}
+  set test_period [get_property [get_clocks test_clk] period]
+  foreach phase {0 1 2 3} {
+    set clock [get_clocks -quiet shift_clk_$phase]
+    if {![llength $clock]} {
+      continue
+    }
+    set pins [get_property $clock sources]
+    delete_generated_clock $clock
+    set rise [expr {$phase * $test_period}]
+    create_clock -name shift_clk_$phase -period [expr {4 * $test_period}] \
+      -waveform [list $rise [expr {$rise + 2 * $test_period}]] $pins
+  }
+  set_clock_uncertainty -setup 150 [get_clocks shift_clk_*]
+  set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
+  set_clock_groups -physically_exclusive -group [get_clocks {core_clk mgmt_clk}] -group [get_clocks {test_clk shift_clk_*}]
+  # Sign-off's shift mode holds scan_en at 1, so every scan flop takes its scan input and no register's D pin is timed
+  # on a shift clock. The flow leaves scan_en free, and its hold repair then chased D-pin misses of up to 321 ps from
+  # the partitions, whose phases come straight from their muxes, to the top's registers behind the core tree (top-cts-3,
+  # second try, 14,589 buffers). The partitions' chains end at ports, so no shift path starts at a partition and ends
+  # at a top register, and the flow drops those paths. (The same exception written against every D pin of the top
+  # slowed each timing update tenfold.)
+  set_false_path -from [get_cells u_engine_*] -to [get_clocks shift_clk_*]
+  set_propagated_clock [all_clocks]
+}
+
+# The clock muxes and clock gates, each the one cell of its wrapper, stay as they are through a timing repair; their
+# nets may still be buffered. The setup repair after the tree copied the management clock's mux to share its load
+# (gate cloning), and the copy left 28 registers with no clock in shift mode (top-signoff-2). Returns the count.
+proc ::top_constraints::hold_clock_cells {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match */u_cell [$inst getName]] && [regexp {^(ICG|AO22)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  if {$held == 0} {
+    error "clock cells: no clock mux or gate cell found"
+  }
+  puts "Clock cells: $held clock mux and gate cells held through the timing repair"
+  return $held
+}
