@@ -35,8 +35,10 @@ proc ::top_constraints::read {} {
 }
 
 # The clock muxes and clock gates, each the one cell of its wrapper, stay as they are through a timing repair; their
-# nets may still be buffered. The setup repair after the tree copied the management clock's mux to share its load
-# (gate cloning), and the copy left 28 registers with no clock in shift mode (top-signoff-2). Returns the count.
+# nets may still be buffered. A copy of a clock mux takes part of its registers off the shift clocks, which are created
+# on the original mux's inputs: the tree builder's copy of the management clock's mux left 28 registers with no clock
+# in shift mode (top-signoff-2; the tree stage fixes the muxes in place against that), and the repair's gate cloning
+# may copy a mux in the same way. Returns the count.
 proc ::top_constraints::hold_clock_cells {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {

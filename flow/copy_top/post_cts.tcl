@@ -5,36 +5,10 @@ set ::clock_tree_built 1
 namespace eval ::top_cts {}
 
 # CONSTRAINTS
-# With both corners in one session, a generated clock takes the slow corner's latency up to the divider at the fast
-# corner too, so the hold repair chased shift-mode misses of up to 355 ps that no single corner has, and stopped at its
-# buffer limit after 14,589 buffers (top-cts-3, first try). The flow times each shift phase as a clock of its own at its
-# mux inputs, with the divider's waveform. Sign-off keeps the generated clocks, one corner at a time. The constraints
-# are read again once the tree is balanced below, since the port budgets count from the mean clock arrival.
+# Both modes at once, the shift phases as clocks of their own (flow_constraints.tcl).
+source $::env(COPY_TOP_FLOW)/flow_constraints.tcl
 proc ::top_cts::read_constraints {} {
-  uplevel #0 {read_sdc $::env(COPY_TOP_SDC)}
-  set test_period [get_property [get_clocks test_clk] period]
-  foreach phase {0 1 2 3} {
-    set clock [get_clocks -quiet shift_clk_$phase]
-    if {![llength $clock]} {
-      continue
-    }
-    set pins [get_property $clock sources]
-    delete_generated_clock $clock
-    set rise [expr {$phase * $test_period}]
-    create_clock -name shift_clk_$phase -period [expr {4 * $test_period}] \
-      -waveform [list $rise [expr {$rise + 2 * $test_period}]] $pins
-  }
-  set_clock_uncertainty -setup 150 [get_clocks shift_clk_*]
-  set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
-  set_clock_groups -physically_exclusive -group [get_clocks {core_clk mgmt_clk}] -group [get_clocks {test_clk shift_clk_*}]
-  # Sign-off's shift mode holds scan_en at 1, so every scan flop takes its scan input and no register's D pin is timed
-  # on a shift clock. The flow leaves scan_en free, and its hold repair then chased D-pin misses of up to 321 ps from
-  # the partitions, whose phases come straight from their muxes, to the top's registers behind the core tree (top-cts-3,
-  # second try, 14,589 buffers). The partitions' chains end at ports, so no shift path starts at a partition and ends
-  # at a top register, and the flow drops those paths. (The same exception written against every D pin of the top
-  # slowed each timing update tenfold.)
-  set_false_path -from [get_cells u_engine_*] -to [get_clocks shift_clk_*]
-  set_propagated_clock [all_clocks]
+  ::top_constraints::read
 }
 ::top_cts::read_constraints
 estimate_parasitics -placement
@@ -176,6 +150,41 @@ proc ::top_cts::register_latencies {clock} {
   }
   return $found
 }
+# One round of delay chains. Each branch {cell pin registers} whose registers' mean comes more than half a step before
+# the target at the slow corner gets a chain of at most limit buffers in front of the cell's pin. The first round's
+# step is the nominal one; the second round's is the delay that the branch's first chain gave, kept in the variable
+# that first names. Returns the number of branches delayed and of buffers inserted.
+proc ::top_cts::delay_round {branches latencies target round first_name nominal limit} {
+  upvar 1 $first_name first
+  variable slow_corner
+  set early 0
+  set inserted_now 0
+  foreach branch $branches {
+    lassign $branch cell pin registers
+    set mean [::top_cts::mean_of $latencies $registers $slow_corner]
+    if {$mean eq ""} {
+      continue
+    }
+    set step $nominal
+    if {$round == 2 && [dict exists $first $cell]} {
+      lassign [dict get $first $cell] before count
+      set step [expr {max(5e-12, ($mean - $before) / $count)}]
+    }
+    set count [expr {min($limit, int(($target - $mean) / $step + 0.5))}]
+    if {$count < 1} {
+      continue
+    }
+    if {$round == 1} {
+      dict set first $cell [list $mean $count]
+    }
+    ::top_cts::delay_chain [get_full_name [get_nets -of_objects [get_pins $cell/$pin]]] $cell/$pin $count \
+      {*}[::top_cts::cell_location $cell]
+    incr early
+    incr inserted_now $count
+  }
+  estimate_parasitics -placement
+  return [list $early $inserted_now]
+}
 set gates {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set gate_inst [sta::sta_to_db_inst $gate]
@@ -192,32 +201,8 @@ set first {}
 for {set round 1} {$round <= 2} {incr round} {
   set latencies [::top_cts::register_latencies core_clk]
   set ungated_mean [::top_cts::mean_of $latencies [::top_cts::ungated $latencies $gated_names] $slow_corner]
-  set inserted_now 0
-  set early 0
-  foreach gate $gates {
-    lassign $gate name registers
-    set mean [::top_cts::mean_of $latencies $registers $slow_corner]
-    if {$mean eq ""} {
-      continue
-    }
-    set step 30e-12
-    if {$round == 2 && [dict exists $first $name]} {
-      lassign [dict get $first $name] before count
-      set step [expr {max(5e-12, ($mean - $before) / $count)}]
-    }
-    set count [expr {int(($ungated_mean - $mean) / $step + 0.5)}]
-    if {$count < 1} {
-      continue
-    }
-    if {$round == 1} {
-      dict set first $name [list $mean $count]
-    }
-    ::top_cts::delay_chain [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name/CLK $count \
-      {*}[::top_cts::cell_location $name]
-    incr early
-    incr inserted_now $count
-  }
-  estimate_parasitics -placement
+  lassign [::top_cts::delay_round [lmap gate $gates {list [lindex $gate 0] CLK [lindex $gate 1]}] $latencies \
+    $ungated_mean $round first 30e-12 1000] early inserted_now
   puts [format "Clock tree: gated branches round %d, %d of %d gates early against the ungated registers' mean %.1f ps, %d delay buffers (%s)" \
     $round $early [llength $gates] [expr {1e12 * $ungated_mean}] $inserted_now $slow_corner]
   if {!$inserted_now} {
@@ -229,6 +214,57 @@ set ungated [::top_cts::ungated $latencies $gated_names]
 puts [format "Clock tree: gated registers' mean %.1f ps, ungated registers' mean %.1f ps (%s)" \
   [expr {1e12 * [::top_cts::mean_of $latencies $gated_names $slow_corner]}] \
   [expr {1e12 * [::top_cts::mean_of $latencies $ungated $slow_corner]}] $slow_corner]
+
+# LEAVES
+# After the gated branches, 98% of the top's core-clock registers arrived within 50 ps of each other at SS, but some
+# leaf buffers' registers came up to 60 ps before the rest (81 registers on 12 leaves below 790 ps, against a median of
+# 813 ps, on the tree stage's trial of top-route-5's placement), which set most of the tree's spread of 150 ps. Each
+# leaf buffer of the core and management trees whose registers' mean comes more than half a buffer before its
+# tree's median at the slow corner gets a chain of delay buffers in front of its input, in two rounds as for the
+# gates. A leaf whose registers come late is left as it is.
+proc ::top_cts::leaf_groups {clock} {
+  set latencies [::top_cts::register_latencies $clock]
+  set groups {}
+  dict for {name corners} $latencies {
+    if {[string match u_engine_* $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
+    dict lappend groups [get_full_name $cell] $name
+  }
+  return [list $latencies $groups]
+}
+proc ::top_cts::median_of {latencies corner} {
+  set values [lsort -real [lmap {name corners} $latencies {
+    expr {[string match u_engine_* $name] || ![dict exists $corners $corner] ? [continue] : [dict get $corners $corner]}
+  }]]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+foreach clock {core_clk mgmt_clk} {
+  set first {}
+  for {set round 1} {$round <= 2} {incr round} {
+    lassign [::top_cts::leaf_groups $clock] latencies groups
+    set median [::top_cts::median_of $latencies $slow_corner]
+    lassign [::top_cts::delay_round [lmap {leaf registers} $groups {list $leaf A $registers}] $latencies $median \
+      $round first $buffer_delay 6] early inserted_now
+    puts [format "Clock tree: %s leaves round %d, %d of %d leaves early against the registers' median %.1f ps, %d delay buffers (%s)" \
+      $clock $round $early [dict size $groups] [expr {1e12 * $median}] $inserted_now $slow_corner]
+    if {!$inserted_now} {
+      break
+    }
+  }
+}
 
 # TOP REGISTERS
 # The top's core tree is delayed at its root, behind its mux, until its registers' mean meets the partitions' registers
@@ -329,20 +365,8 @@ repair_design
 # the top's tree meet the partitions' earlier ones: over 13,000 endpoints after the tree, more than the default limit of
 # a fifth of the instances allows (RSZ-0060).
 #
-# The repair's gate cloning copied the management clock's mux to share its load, and the copy left 28 registers with
-# no clock in shift mode (top-signoff-2). The clock muxes and clock gates, each the one cell of its wrapper, stay as
-# they are through the repair; their nets may still be buffered.
-set held 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match */u_cell [$inst getName]] && [regexp {^(ICG|AO22)} [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr held
-  }
-}
-if {$held == 0} {
-  error "clock cells: no clock mux or gate cell found"
-}
-puts "Clock cells: $held clock mux and gate cells held through the timing repair"
+# The clock muxes and gates are held through the repair (flow_constraints.tcl).
+::top_constraints::hold_clock_cells
 repair_timing_helper -repair_tns 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
