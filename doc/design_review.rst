@@ -338,10 +338,13 @@ that covers each row, and says where neither exists yet.
        M7). The spine is now 160 um tall, the clock, reset and test pins move
        over the channel between the north row's west and middle partitions
        after global placement, and global routing runs ten congestion
-       iterations: it leaves no overflow (top-route-4). Open: detailed
-       routing leaves 1,830 violations after four iterations, most on M2 to
-       M4, falling by a large share each iteration.
-     - top-route-1, top-route-2, top-route-3, top-route-4
+       iterations: it leaves no overflow (top-route-4). With the gathered
+       squares at density 0.35 and six detailed route iterations, 488
+       violations are left (1,830 after four in top-route-4), and 493 of the
+       route report's 494 markers stand in the descriptor dispatch's square
+       (top-route-5). Open: that square needs less density still, and the
+       router's last violations a repair.
+     - top-route-1, top-route-2, top-route-3, top-route-4, top-route-5
    * - 36
      - After the top's tree and its repair (top-cts-1), setup misses by
        253.5 ps on 2,459 endpoints. The worst are clock gate enables: each
@@ -367,8 +370,12 @@ that covers each row, and says where neither exists yet.
        and the descriptor dispatch are now drawn after global placement into
        squares at the mean position of the engine pins they serve, and the
        placement misses by 59.9 ps, the tree stage by 106.6 ps
-       (top-route-4).
-     - top-cts-1, top-cts-2, top-cts-3, top-route-4
+       (top-route-4). Regions for the western engines' write and header
+       stages 38% of the way from the east edge, as the read stages have,
+       were tried and taken out: before the placement's repair they read
+       -248.5 ps against -111.1 ps, since the stages' outputs to the east
+       ports then missed their output budget by up to 277 ps (top-route-5).
+     - top-cts-1, top-cts-2, top-cts-3, top-route-4, top-route-5
    * - 37
      - The top's chains join core-clock and management-clock flops. In shift
        mode both trees carry ``shift_clk_0``, but the management tree arrives
@@ -495,12 +502,13 @@ that covers each row, and says where neither exists yet.
        closed to placement, but the filler step still fills their rows: 406
        fillers stand up to 222.4 um from a tap.
      - low
-     - Open. The bands' rows are now cut at the bands' edges when they are
-       closed (top-route-4: 66 rows cut), and no filler stands in a band; but
-       the short row segments over the channel between two bands kept no tap,
-       and 412 cells there stand on a well with no tap (top-signoff-2). Those
-       segments need tap cells of their own.
-     - top-signoff-1, top-route-4, top-signoff-2
+     - Fixed. The bands' rows are cut at the bands' edges when they are
+       closed (top-route-4: 66 rows cut), and each cut row end now gets a tap
+       cell (top-route-5: 132). The placement check passes and no n-well
+       lacks a tap in layout versus schematic (top-signoff-3); in
+       top-signoff-2, 412 cells on the channel's short row segments had no
+       tap.
+     - top-signoff-1, top-route-4, top-signoff-2, top-route-5, top-signoff-3
    * - 46
      - The staggered-shift workload fails on the top's final netlist: the
        partitions run as RTL beside a gate-level top whose link-stage flops
@@ -521,9 +529,11 @@ that covers each row, and says where neither exists yet.
      - Fixed: the net is held constant until the tree is built, and a design
        repair now runs once it is free (top-route-4: 53 buffers on 33 nets);
        ``test_mode`` is no longer among the slew misses (top-signoff-2).
-       Still open: 347 pins over 320 ps at SS, worst 548.8 ps at a scan
-       input.
-     - top-signoff-1, top-route-4, top-signoff-2
+       Still open: 375 pins over 320 ps at SS, worst 557.0 ps at a link
+       stage's input on engine 1's link (347 and 548.8 ps in top-signoff-2);
+       the ECO stage's slew repair took 451 pins over to 69 in the flow's
+       view of top-route-4 (top-eco-trial-1), but has not yet routed a top.
+     - top-signoff-1, top-route-4, top-signoff-2, top-signoff-3, top-eco-trial-1
    * - 48
      - Flat timing on the routed top misses by 463.5 ps at SS on the
        descriptor data from the dispatch to the easternmost partitions, and
@@ -534,11 +544,19 @@ that covers each row, and says where neither exists yet.
        pins, flat setup misses by 252.2 ps and hold by 170.0 ps at SS
        (top-signoff-2). The worst setup paths now run from the western
        engines' write and header valids to their stages' clock gate enables
-       in the east column, across the die in one cycle: those stages need
-       regions part of the way, as the read stages have. The hierarchy's
-       arrivals spread 233.6 ps on the core tree at SS; the tree is still
-       balanced at placement parasitics.
-     - top-signoff-1, top-signoff-2
+       in the east column, across the die in one cycle. Regions part of the
+       way for those stages failed the output budget instead (row 36). On
+       top-route-5 flat setup misses by 299.6 ps and hold by 135.2 ps at SS,
+       the core tree spreads 171.2 ps across the hierarchy (233.6 ps
+       before), and the command's hold at SS and FF improves to -127.1 and
+       -126.9 ps (top-signoff-3). The tree stage now delays each early leaf
+       buffer to its tree's median, which in a trial took the core tree's
+       spread at SS from 150.5 to 88.5 ps before routing (top-route-5). The
+       ECO stage's hold repair took SS hold from -170.0 to +6.1 ps in the
+       flow's view (top-eco-trial-1), but its incremental global route did
+       not finish. Open: the western valids to the east stages' gates need
+       a change in the link stage or its clocking, and hold a routed ECO.
+     - top-signoff-1, top-signoff-2, top-route-5, top-signoff-3, top-eco-trial-1
    * - 49
      - In shift mode 28 register clock pins have no clock: the setup repair
        after the tree copied the management clock mux
@@ -546,12 +564,19 @@ that covers each row, and says where neither exists yet.
        load to the copy, and the shift clocks are created on the original
        mux's inputs.
      - high
-     - Open. The clock muxes and gates must be kept from the repair (no
-       copies of clock cells), and the tree stage run again. The miss has no
-       row in the open items: the landing checks run the same check on the
-       synthesized netlist, where it passes, and the command takes a row
+     - Open. The copy is the tree builder's, not the repair's: its clock
+       gater cloning copies a gater whose loads stand in clusters far apart,
+       and skips a gater that is fixed in place (top-route-5, where the copy
+       stood before the repair ran). The tree stage now fixes the eight clock
+       muxes in place before the tree builder runs; in a trial of that stage
+       on top-route-5's placement no copy was made, and the management
+       clock's registers spread 87.6 ps at SS in place of 197.7 ps. The
+       repair after the tree also keeps the muxes and gates. Top-route-5 was
+       routed with the copy, so the miss stands until the next top run. It
+       has no row in the open items: the landing checks run the same check on
+       the synthesized netlist, where it passes, and the command takes a row
        whose check passes as stale.
-     - top-signoff-2 (constrained)
+     - top-signoff-2 (constrained), top-route-5
    * - 50
      - The static drop on VDD reaches 57.4% at the top's cells in the spine's
        northernmost row under the north partitions, with an average of 0.24%;

@@ -350,3 +350,33 @@ measure the figure.
      - 1,830
      - \-
      - top-signoff-2.rst
+   * - top-eco-trial-1
+     - copy_top
+     - ECO on top-route-4's final database: repair and placement, incremental global route stopped
+     - -219.5 (flow's view)
+     - \-
+     - +6.1 SS, -56.6 FF (flow's view, after the repair)
+     - \-
+     - \-
+     - \-
+     - top-eco-trial-1.rst
+   * - top-route-5
+     - copy_top
+     - taps at the cut row ends, grid halo, squares at 0.35, to the final report
+     - -104.8 (tree)
+     - -26,446 (tree)
+     - -94.7 (tree)
+     - 0
+     - 488
+     - \-
+     - top-route-5.rst
+   * - top-signoff-3
+     - copy_top
+     - sign-off (without DRC and routing) and own checks of the routed top
+     - -266.8
+     - -13,310
+     - -250.7 (shift)
+     - 0
+     - 488
+     - \-
+     - top-signoff-3.rst

@@ -38,6 +38,7 @@ repair_design -verbose
 # HOLD
 # Hold is repaired to ECO_HOLD_MARGIN at both corners and in both modes.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+::top_constraints::release_clock_cells
 report_slack "after repair"
 
 # PLACEMENT

@@ -53,3 +53,13 @@ proc ::top_constraints::hold_clock_cells {} {
   puts "Clock cells: $held clock mux and gate cells held through the timing repair"
   return $held
 }
+
+# The hold ends with the repair: global_connect passes over a cell that is not to be touched, and the tree builder's
+# copy of the management clock's mux, held from its creation, kept its supply pins on no net to the end (top-route-5).
+proc ::top_constraints::release_clock_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match */u_cell [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+}

@@ -368,5 +368,6 @@ repair_design
 # The clock muxes and gates are held through the repair (flow_constraints.tcl).
 ::top_constraints::hold_clock_cells
 repair_timing_helper -repair_tns 20 -max_buffer_percent 40
+::top_constraints::release_clock_cells
 detailed_placement
 check_placement -verbose

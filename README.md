@@ -13,7 +13,7 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after detailed routing](runs/copy_engine_routed_2.png)
 
-![Top after detailed routing, with its violations marked](runs/copy_top_routed_4.png)
+![Top after detailed routing, with its violations marked](runs/copy_top_routed_5.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
 partition is routed to GDS and its ECO is the hand-off (engine-eco-2): under the
@@ -22,12 +22,12 @@ the gate-level runs, and misses on three items, each listed in
 `signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
 the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port from any reachable state) and the clock slew at one register (67.4 ps
-against 60 ps). The top is routed to GDS on a 160 um spine (top-route-4): its
-global route has no overflow, and its detailed route stops after four
-iterations with 1,830 violations, most in the two squares where the
-completion status and the descriptor dispatch are gathered. Flat timing across
-both routed levels misses setup by 252.2 ps and hold by 170.0 ps at SS
-(top-signoff-2); the sign-off command's figures and open items are in
+against 60 ps). The top is routed to GDS on a 160 um spine (top-route-5): its
+global route has no overflow, and its detailed route stops after six
+iterations with 488 violations, all but one in the square where the
+descriptor dispatch is gathered. Its placement check passes. Flat timing
+across both routed levels misses setup by 299.6 ps and hold by 135.2 ps at SS
+(top-signoff-3); the sign-off command's figures and open items are in
 `signoff/pending`. The whole block's 175 chains shift clean on the final
 netlists.
 
@@ -38,17 +38,17 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -219.5 ps routed (sign-off command's timing report, SS), -252.2 ps flat | engine-eco-2, top-signoff-2 |
-| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -252.8 ps routed (sign-off command's timing report, shift SS, at the register port's input), -286.6 ps flat (shift, SS) | engine-eco-2, top-signoff-2 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +5.9 ps routed (sign-off command); top -266.8 ps routed (sign-off command, SS), -299.6 ps flat | engine-eco-2, top-signoff-3 |
+| Hold at SS and FF, both modes | partition +6.1 ps (sign-off command); top -127.1 ps (func SS) and -250.7 ps (shift SS, at the register port's input) routed (sign-off command), -252.4 ps flat (shift, SS) | engine-eco-2, top-signoff-3 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.7 ps SS, 44.2 ps FF (routed, own script); hierarchy 310.5 ps SS, 212.8 ps FF, 354.3 ps shift SS on the routed top (own script) | top-signoff-2 |
-| Clock slew 60 ps at clock pins | partition 67.4 ps at one register at TT; top 289.6 ps at TT (sign-off command) | engine-route-2, top-signoff-2 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 44.7 ps SS, 44.2 ps FF (routed, own script); hierarchy 256.6 ps SS (core tree 171.2 ps), 169.9 ps FF, 373.0 ps shift SS on the routed top (own script) | top-signoff-3 |
+| Clock slew 60 ps at clock pins | partition 67.4 ps at one register at TT; top 249.0 ps at TT (sign-off command) | engine-route-2, top-signoff-3 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-route-2, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-route-2 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-2 |
-| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-2, scan-sim-2 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-3 |
+| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-3, scan-sim-2 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 57.4% on VDD at its spine's northernmost row (0.24% on average) and 2.19% on VSS against 1.8% (sign-off command) | engine-route-2, top-signoff-2 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top not measured by the sign-off command on top-route-5 (two supply pins on no net), 2.12% VDD and 2.10% VSS in the flow's final report against 1.8% | engine-route-2, top-signoff-3, top-route-5 |
 | Idle standard-cell power at most 15% of full load | 2.2% of the workload's lower bound (RTL activity, routed top) | top-signoff-2 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 18 of 20; 100% of lines and branches | bench-4, mutant-tests-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
@@ -60,14 +60,16 @@ with six engines (top-place-2), and the spine is 160 um tall, the plan's first
 lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 43, 45, 47 to 50). The next runs are: tap
-cells in the channel row segments between the cut bands; the clock muxes and
-gates kept from the setup repair; the top's grid at the spine's edges under
-the partitions; the write and header stages of the western engines part of
-the way across the die, as the read stages are; more room in the two gathered
-squares and more detailed route iterations; the top's tree balanced on the
-routed layout and hold repaired there by ECO; the partition's denser M5 grid
-and its leaf-copy clock slew ECO (engine-ir-1), routed and signed off.
+review's open rows (35, 36, 40, 41, 43, 47 to 50). The next runs are: the top
+from its tree stage with the clock muxes fixed in place and the early leaves
+delayed (both tried on top-route-5's placement); more room for the
+descriptor dispatch's square, where the router's last violations and LVS
+shorts stand; a change in the link stage or its clocking for the western
+engines' valids to their east stages' gates; hold and slew repaired on the
+routed top by the ECO stage, once its incremental global route is fast
+enough (top-eco-trial-1); the partition's denser M5 grid and its leaf-copy
+clock slew ECO (engine-ir-1), routed and signed off; the shift workload's
+configuration on the routed top.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean.
