@@ -582,7 +582,12 @@ that covers each row, and says where neither exists yet.
        northernmost row under the north partitions, with an average of 0.24%;
        on VSS 2.19% at the middle north partition.
      - high
-     - Open. The grid at the spine's edges beside the partitions' halo is not
-       yet examined; the drop points at rails there that reach the grid only
-       far along the row.
-     - top-signoff-2 (ir)
+     - Partly fixed. The spine's M5 straps stopped one rail short of the row
+       beside each partition, at the partitions' grid halo of 1.08 um, so
+       that row's VDD rail fed from the channels alone. With the halo halved
+       the straps reach it (top-route-5), and the drop reads 1.944% on VDD
+       and 2.187% on VSS, both at the north partitions (top-signoff-3). Open:
+       the worst drop is now in the partitions, which the top feeds through
+       M7 to M9 (the partition alone reads 0.657% and 0.686%, row 40), over
+       the limit of 1.8%.
+     - top-signoff-2 (ir), top-route-5, top-signoff-3 (ir)

@@ -27,6 +27,8 @@ Sign-off, functional workload
    FAIL  grid         6 of 7: 2 supply pins on no net, the tree builder's copy of the
                       management clock's mux (see below)
    OPEN  ir           0 of 1: the drop solver could not run, for the same two pins
+                      (on the database with them tied, see below: VDD 1.944%, 13.6 mV at
+                      u_engine_0; VSS 2.187%, 15.3 mV at u_engine_2; limit 1.8%)
    FAIL  constrained  18 of 19: in shift mode 28 register clock pins have no clock (the copy's)
    OPEN  slack        20 of 30: setup func SS -266.8 ps (u_engine_0/hdr_valid to its header stage's
                       entry gate enable, 406 endpoints); output setup -114.7 ps at SS (fab_wr_data,
@@ -54,7 +56,12 @@ were then tied to VDD and VSS on the final database by hand, with the hold
 released (a one-off; the flow now releases the hold after the repair, and
 fixes the muxes in place before the tree so that no copy is made), and the
 command was run again on grid and drop alone (``--only lock,grid,ir``, own
-output folder).
+output folder): grid passes, 7 of 7, and the drop reads 1.944% on VDD at the
+west north partition (235.0, 317.1 um) and 2.187% on VSS at the middle north
+partition (449.7, 316.7 um), against 1.8%. The 57.4% on VDD at the spine's
+northernmost row in top-signoff-2 is gone: the spine's M5 straps now reach
+the row beside each partition. The worst drop is now inside the partitions,
+whose grid the top feeds from its M7 to M9 straps.
 
 Own checks
 ----------
@@ -81,6 +88,9 @@ Own checks
        in top-signoff-2) and 144.8 ps at func FF; management tree 256.6 ps
        at func SS and 169.9 ps at func FF; shift SS 373.0 ps and shift FF
        255.4 ps, all against 100 ps
+   * - idle power (``make idle-power``)
+     - pass: 5.944 mW idle, 2.2% of the workload's lower bound of
+       269.4 mW (0.3% of its estimate of 1,884.6 mW), limit 15%
    * - clock slew (``make clock-slew``)
      - passes only because the SDC sets no clock slew limit: the worst clock
        tree pin reads 95.8 to 101.3 ps in the partition and 261.0 to

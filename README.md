@@ -48,8 +48,8 @@ has a typical-only view, so every figure through it is an estimate.
 | Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-3 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-3, scan-sim-2 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top not measured by the sign-off command on top-route-5 (two supply pins on no net), 2.12% VDD and 2.10% VSS in the flow's final report against 1.8% | engine-route-2, top-signoff-3, top-route-5 |
-| Idle standard-cell power at most 15% of full load | 2.2% of the workload's lower bound (RTL activity, routed top) | top-signoff-2 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.944% VDD and 2.187% VSS, both at the north partitions, against 1.8% (sign-off command; 57.4% on VDD before the grid's halo was halved) | engine-route-2, top-signoff-3 |
+| Idle standard-cell power at most 15% of full load | 2.2% of the workload's lower bound (RTL activity, routed top) | top-signoff-3 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 18 of 20; 100% of lines and branches | bench-4, mutant-tests-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
@@ -79,8 +79,8 @@ on the routed database with the existing cells locked, and routes clean.
 The test command is `bash .ci/run` (it runs `make ci`): the bench, coverage and
 mutants under the sign-off command, the partition through global placement with
 the floorplan and constraint checks, and the early sign-off of both levels. On a
-fresh clone it passed all eleven steps in about 37 minutes while other runs
-shared the machine (coverage and mutants 13.5 minutes).
+fresh clone it passed all eleven steps in about 22 minutes while the top's
+drop analysis shared the machine (coverage and mutants 13.3 minutes).
 
 | Command | What it does |
 |---|---|
