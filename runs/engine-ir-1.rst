@@ -86,3 +86,18 @@ estimates, the three pins that got copies read 15 to 25 ps in place of 57 to
 and ``sectors_left[0]`` 77 ps earlier. The macros' clock pins, which the ECO
 leaves alone, read 67 to 71 ps at placement parasitics on the trial's
 placement (about 55 ps routed in engine-eco-2).
+
+A later trial (engine-eco-trial-3) ran that leaf-copy ECO to the end on the
+routed partition (a copy of engine-route-2's final database, flow variant of
+its own, 8 threads): three copies, 79 hold buffers, 82 new cells in all, and
+a detailed route that ended clean after six iterations (639, 399, 394, 2, 2,
+0 violations; 22 minutes, 23.4 GB at the peak). Its final report's database
+and SPEF were read by the project's clock slew script at TT with a limit of
+60 ps: the worst register or macro clock pin reads 59.9 ps (a staging
+macro's ``rclk``), against 67.4 ps at ``g_queue[1].entry[48]`` on
+engine-eco-2. Counting every pin of the tree, the worst is now the input of
+the third copy at 114.1 ps (the long input net from the leaf's input), where
+engine-eco-2's worst was 96.2 ps at a leaf's input; that script judges every
+tree pin, while the sign-off command's clock slew figure names a register's
+clock pin. Not run on it: the sign-off command, setup and hold at sign-off,
+port skew, DRC and LVS. The trial's ECO script is not in the flow.
