@@ -16,10 +16,14 @@ COPY_ENGINE_EARLY ?= $(lastword $(wildcard $(COPY_ENGINE_RESULTS)/2_floorplan.od
 COPY_TOP_EARLY_VIEWS ?= $(COPY_TOP_WORK)/engine_views
 
 # The platform overwrites DONT_USE_CELLS in its own configuration, so the list is given on the command line. DFFHQx4
-# has no scan twin, and SDFH stays free for sizing once the flops are swapped. The weak *xp* cells are barred by their
-# first letters, which leaves the hold buffer cells (HB1xp67 to HB4xp67) free: with them the hold repair after the tree
-# on top-route-6's placement left -36.0 ps with 10,930 buffers, against -98.7 ps with 14,614 when they were barred.
-COPY_TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+# has no scan twin, and SDFH stays free for sizing once the flops are swapped. The weak *xp* cells are barred.
+COPY_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7_75t_*
+# The tree stage alone may use the hold buffer cells (HB1xp67 to HB4xp67), by barring the other weak *xp* cells by
+# their first letters: with them its hold repair on top-route-6's placement left -36.0 ps with 10,930 buffers, against
+# -98.7 ps with 14,614 when they were barred. Freed in every stage, synthesis mapped 328 cells to HB1xp67 and the port
+# buffering took HB3xp67, whose names the move of port buffers to their pins did not take for buffers: 31 of about
+# 4,000 moved, and setup after placement stood at -711.4 ps on the write data outputs (top-route-7's first try).
+COPY_TOP_CTS_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
   X*xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7_75t_*
 
 COPY_TOP_ORFS = taskset -c $(COPY_TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -38,6 +42,7 @@ copy_top-floorplan:
 	$(COPY_TOP_ORFS) floorplan
 copy_top-place:
 	$(COPY_TOP_ORFS) place
+copy_top-cts: COPY_TOP_DONT_USE = $(COPY_TOP_CTS_DONT_USE)
 copy_top-cts:
 	$(COPY_TOP_ORFS) cts
 # The route allows congestion and stops detailed routing after its sixth iteration (an end iteration of 5 runs

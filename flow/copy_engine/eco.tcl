@@ -105,7 +105,11 @@ puts "ECO: $copies leaf buffers copied for register clock pins over $::env(ECO_C
 # HOLD
 # Hold is repaired to ECO_HOLD_MARGIN. A margin of 10 ps on the partition repaired at 6 ps before routing took 1,663
 # buffers, so the margin stays small. With 3 ps, one staging macro's read enable still missed by 0.9 ps under sign-off
-# at FF (engine-eco-1), where the macro's single typical view is timed apart from the flow's.
+# at FF (engine-eco-1), where the macro's single typical view is timed apart from the flow's. With 6 ps one scan input
+# missed by 0.9 ps at FF under sign-off (engine-eco-3, the hand-off). With 10 ps the stage took 347 hold buffers in
+# place of 79, and sign-off found the same input 3.9 ps short and four more, with setup at SS down from +4.6 to
+# +2.4 ps (engine-eco-4, a trial): the flow's view and sign-off's disagree on that input by more than the margin, for a
+# reason not yet found (the extracted parasitics are the same), so the margin stays at 6 ps.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # PLACEMENT

@@ -96,9 +96,10 @@ export SKIP_REPORT_METRICS = 1
 # the 1,830 detailed route violations and of the 136 shorts that layout versus schematic found stood in the two
 # squares (top-route-4, top-signoff-2). At 0.35 in both, 493 of the 494 markers left after six detailed route
 # iterations stood in the dispatch's square, whose shared descriptor bus fans out to every engine (top-route-5). The
-# dispatch's square now holds its cells at 0.25, 18% longer a side.
-export COPY_TOP_STATUS_DENSITY = 0.35
-export COPY_TOP_DISPATCH_DENSITY = 0.25
+# dispatch's square now holds its cells at 0.25, 18% longer a side. At 0.35 and 0.25, 10 of the 19 markers left stood
+# in the status's square and 8 in the dispatch's (top-route-6), so both squares open further: 0.30 and 0.22.
+export COPY_TOP_STATUS_DENSITY = 0.30
+export COPY_TOP_DISPATCH_DENSITY = 0.22
 
 # CLOCK TREE
 # The partitions' clock pins and the top's registers are balanced by hand after the tree (post_cts.tcl), against the

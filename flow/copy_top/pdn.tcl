@@ -15,15 +15,23 @@ add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {0.513}
 
 # STRAPS OVER THE WHOLE DIE
-# M7 joins the M6 of the spine and of every partition to M8. M8 and M9 carry power only, in
-# pairs of VDD and VSS 5 um apart on a 10 um pitch, placed so that each bump's landing covers
-# two straps of its own net on both layers.
+# M7 joins the M6 of the spine and of every partition to M8. M8 and M9 carry power only, in pairs of VDD and VSS 3 um
+# apart on a 6 um pitch at the layers' widest (2.0 um; the kit's spacing for wires over 1 um wide is 1 um), so that each
+# bump's landing covers three or four straps of its own net on both layers. With each partition at its functional run's
+# 76.5 mW the drop reads with the drop solver of the sign-off command's own script on the floorplan (the partitions'
+# currents alone, feeding whole strap segments), VDD:
+#   M8 and M9 1.6 um on a 10 um pitch, M7 at 3.6 um over the partitions (top-route-6's grid)    4.61%
+#   M8 and M9 2.0 um on a 6 um pitch                                                              2.71%
+#     and M7 at 2.4 um over the partitions                                                        2.31%
+#     and M7 at 1.8 um over the partitions (taken)                                                1.83%
+#     and M7 at 1.44 um over the partitions, 1.8 um elsewhere                                     1.76% (VSS 1.86%)
+# Most of what is left is the current's horizontal path on M8 and on the partitions' M6 pins.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 lassign [lindex [bump_sites] 0] bump_x bump_y
-set strap_pitch 10.0
-set strap_width 1.6
+set strap_pitch 6.0
+set strap_width 2.0
 set m9_offset [expr { fmod($bump_x - 7.5 - $core_x + 10 * $strap_pitch, $strap_pitch) }]
 set m8_offset [expr { fmod($bump_y - 7.5 - $core_y + 10 * $strap_pitch, $strap_pitch) }]
 
@@ -47,14 +55,14 @@ add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 # of the row beside each partition, whose VDD rail then fed from the channels alone and dropped by 57.4% under
 # sign-off (top-signoff-2).
 #
-# Over each partition the M7 straps stand at 3.6 um in place of 10.8 um and join M8 directly. The drop solver puts each
-# partition's whole current on its supply pins, and at 10.8 um the north partitions read 1.944% on VDD and 2.187% on
-# VSS (top-signoff-3). On the floorplan with the partitions' currents alone, 3.6 um read 1.61% and 1.45% against 1.90%
-# and 2.15% (10.8 um) and 1.67% and 1.77% (5.4 um over the whole die). M7 carried 1.4% of its capacity in global
-# routing (top-route-5). Those figures took each partition at 26.5 mW; at its functional 76.5 mW the routed top reads
-# 4.66% and 4.19% with this grid (top-signoff-4).
+# Over each partition the M7 straps stand at 1.8 um in place of 10.8 um and join M8 directly: dense M7 takes the
+# current across to the partition's M6 pins at short steps (see the table above). Between each pair of straps about
+# three M7 tracks stay free for the top's nets that cross a partition; M7 carried 1.4% of its capacity in global
+# routing (top-route-5). The drop solver puts each partition's whole current on its supply pins. With each partition
+# at 26.5 mW, its shift run's power, M7 at 10.8 um read 1.944% on VDD and 2.187% on VSS (top-signoff-3); at its
+# functional 76.5 mW, M7 at 3.6 um and M8 and M9 at 1.6 um on 10 um read 4.66% and 4.19% (top-signoff-4).
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {copy_engine} \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid {partitions} -layer {M7} -width {0.544} -spacing {0.96} -pitch {3.6} -offset {1.8}
+add_pdn_stripe -grid {partitions} -layer {M7} -width {0.544} -spacing {0.356} -pitch {1.8} -offset {0.9}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}
 add_pdn_connect -grid {partitions} -layers {M7 M8}

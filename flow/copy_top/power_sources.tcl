@@ -1,12 +1,13 @@
 # BUMP FEED POINTS
 # Static IR analysis feeds each supply at its bumps. A bump lands on the M9 straps of its own net
-# that cross its landing square, and each such strap segment gets five feed points along it.
+# that cross its landing square, and each such strap segment gets feed points along it, one per strap width, so that
+# their squares tile the segment: the specification feeds a bump at the strap segments under it. With five points on a
+# 1.6 um strap, half of each segment was fed.
 source $::env(COPY_TOP_FLOW)/bumps.tcl
 
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set half [expr { $::env(TOP_BUMP_LANDING) / 2.0 }]
-set points_per_strap 5
 
 set points [dict create VDD {} VSS {}]
 foreach site [bump_sites] {
@@ -25,6 +26,7 @@ foreach site [bump_sites] {
         continue
       }
       set centre [expr { ($left + $right) / 2 }]
+      set points_per_strap [expr { int(ceil(($top - $bottom) / ($right - $left))) }]
       set step [expr { ($top - $bottom) / $points_per_strap }]
       for { set point 0 } { $point < $points_per_strap } { incr point } {
         dict lappend points $net [format {["M9", %.3f, %.3f]} $centre [expr { $bottom + ($point + 0.5) * $step }]]
