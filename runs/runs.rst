@@ -420,3 +420,13 @@ measure the figure.
      - 19
      - \-
      - top-signoff-4.rst
+   * - engine-eco-4
+     - copy_engine
+     - ECO trial with a 10 ps hold margin on engine-route-2, routed, signed off in both workloads; not taken
+     - +2.4
+     - 0
+     - -3.9 (FF)
+     - \-
+     - 0
+     - \-
+     - engine-eco-4.rst
