@@ -78,19 +78,43 @@ proc ::top_cts::engine_pins {} {
   }
   return $arrivals
 }
-# One round: a buffer in front of a mux also loads the net that feeds the others.
+# A buffer in front of a mux's input delays that pin by far more than its nominal delay, since it takes the slow edge
+# of the long wire that reaches the mux: 44.8 ps at WC for one BUFx4 in front of engine 0's mux, on top-route-7's
+# placement. Counted at the nominal 18 ps, the chains overshot and left the pins 42 ps apart (top-route-7; 594.2 to
+# 636.5 ps before the chains). So one buffer goes first in front of the earliest pin, its delay there is measured,
+# and the chains are counted with that step.
 set buffer_delay 18e-12
+proc ::top_cts::engine_mux {index} {
+  return "u_clock_control/engine\[$index\].u_clock_mux/u_cell"
+}
+proc ::top_cts::delay_engine {index count} {
+  set mux [::top_cts::engine_mux $index]
+  ::top_cts::delay_chain [get_full_name [get_nets -of_objects [get_pins $mux/A1]]] $mux/A1 $count \
+    {*}[::top_cts::cell_location $mux]
+}
 set pins [::top_cts::engine_pins]
 set latest [tcl::mathfunc::max {*}[dict values $pins]]
-dict for {index arrival} $pins {
-  set count [expr {int(($latest - $arrival) / $buffer_delay + 0.5)}]
-  if {$count > 0} {
-    set mux "u_clock_control/engine\[$index\].u_clock_mux/u_cell"
-    set input [get_pins $mux/A1]
-    ::top_cts::delay_chain [get_full_name [get_nets -of_objects $input]] $mux/A1 $count {*}[::top_cts::cell_location $mux]
+set earliest [lindex [lsort -real -stride 2 -index 1 $pins] 0]
+set step $buffer_delay
+if {$latest - [dict get $pins $earliest] > $buffer_delay / 2} {
+  ::top_cts::delay_engine $earliest 1
+  estimate_parasitics -placement
+  set before [dict get $pins $earliest]
+  set pins [::top_cts::engine_pins]
+  set step [expr {max(5e-12, [dict get $pins $earliest] - $before)}]
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  set added 0
+  dict for {index arrival} $pins {
+    set count [expr {int(($latest - $arrival) / $step + 0.5)}]
+    if {$count > 0} {
+      ::top_cts::delay_engine $index $count
+      incr added $count
+    }
   }
+  estimate_parasitics -placement
+  puts [format "Clock tree: partitions' clock pins, one buffer at u_engine_%d's mux took %.1f ps; %d more buffers (%s)" \
+    $earliest [expr {1e12 * $step}] $added $slow_corner]
 }
-estimate_parasitics -placement
 set pins [::top_cts::engine_pins]
 dict for {index arrival} $pins {
   puts [format "Clock tree: u_engine_%d/clk at %.1f ps (%s)" $index [expr {1e12 * $arrival}] $slow_corner]
