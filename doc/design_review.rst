@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Every finding below was
 shown with its failing case and is fixed in the specification unless marked
 open. Rows 13 to 17 come from a second review of the same kind, rows 18 to 20
 from the derivations of the specification, rows 21 to 24 from the protocol
-models, and rows 25 to 43 from the first runs of the flow and the testbench.
+models, and rows 25 on from the runs of the flow and the testbench.
 The last column names the testbench run (``+test=NAME``) or the run record
 that covers each row, and says where neither exists yet.
 
@@ -643,5 +643,36 @@ that covers each row, and says where neither exists yet.
        stage on top-route-6's placement left -36.0 ps with 10,930 buffers
        (top-route-6, trial); the flow frees them for the next top run. The
        ECO stage keeps them barred, since with them its repair stopped at
-       -60.2 ps against +6.0 ps without (top-eco-trial-2).
-     - top-route-6, top-eco-trial-2
+       -60.2 ps against +6.0 ps without (top-eco-trial-2). Freed in every
+       stage, they went into synthesis and the port buffering, and the move
+       of port buffers to their pins missed them (setup -711.4 ps after
+       placement, top-route-7's first try), so only the tree stage frees
+       them. There the hold repair ended at -61.6 ps with 11,320 buffers
+       (top-route-7). Open: the rest, by the ECO stage on the routed top.
+     - top-route-6, top-eco-trial-2, top-route-7
+   * - 53
+     - The partition's ECO repairs hold to its margin in its own view, and
+       sign-off finds one scan input short by more than the margin: 0.9 ps
+       with a 6 ps margin (engine-eco-3), 3.9 ps with 10 ps (engine-eco-4),
+       where the capture clock's leaf takes 60.6 ps with 19 loads.
+     - medium
+     - Open. The flow's SPEF and the one sign-off extracts at FF hold the
+       same values, and the flow annotates every driver but the tree's dummy
+       loads; the cause is not found. The hand-off stays engine-eco-3.
+     - engine-eco-4
+   * - 54
+     - The top's tree brings the partitions' clock pins to 630.2 to 672.2 ps
+       (WC), 42 ps apart, where top-route-6's were 8 ps apart, and the core
+       tree's mean stands 55.6 ps later.
+     - medium
+     - Fixed in the flow, not yet in a routed top. The tree stage counted its
+       chains in front of the early partitions' clock muxes at a nominal
+       18 ps a buffer, where one buffer there takes 31.4 to 44.8 ps from the
+       slow edge of the long wire to the mux, so the earliest pin took two
+       and ended latest. The stage now puts one buffer in front of the
+       earliest pin, measures it, and counts the chains with that step: on
+       this run's placement the pins stood at 625.6 to 636.5 ps, the core
+       tree's mean at 990.3 ps, and setup and hold after the repair at
+       -124.6 and -54.3 ps with 2,873 hold buffers (-134.5 and -61.6 ps with
+       11,320 in the run).
+     - top-route-7 (tree stage and a trial on its placement)

@@ -59,17 +59,19 @@ with six engines (top-place-2), and the spine is 160 um tall, the plan's first
 lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 47, 48, 50 to 52). The next runs are: the top
-from its tree stage with the hold buffer cells free (a trial on top-route-6's
-placement left -36.0 ps of hold in place of -98.7 ps); the routed top's hold,
-slew and last router violations by the ECO stage, whose global route now
-takes about a minute (top-eco-trial-2); one reset pipeline flop for engine 0
-near its pin; a relay register with one more credit on the western engines'
-write and header links, which cross the die both ways in one cycle (an RTL
-change at both levels); a wire estimate or layer assignment that keeps the
-long links off M2 and M3; the partition's denser M5 grid (engine-ir-1),
-routed, and a second ECO round for its one hold miss; a top grid sized for the
-partitions' functional power (76.5 mW each), whose drop reads 4.66%.
+review's open rows (35, 36, 40, 41, 47, 48, 50 to 53). The next runs are: the
+top from its tree stage with the partitions' clock pins balanced at a measured
+step (a trial on top-route-7's placement brought them within 10.9 ps, and hold
+after the tree to -54.3 ps with 2,873 buffers); the routed top's hold, slew and
+last router violations by the ECO stage, whose global route takes about a
+minute (top-eco-trial-2); a relay register with one more credit on the western
+engines' write and header links, which cross the die both ways in one cycle
+(an RTL change at both levels); one reset pipeline flop for engine 0 near its
+pin; a wire estimate or layer assignment that keeps the long links off M2 and
+M3; the partition's denser M5 grid (engine-ir-1), routed, with more of its M6
+pins, which carry the top's current east to west over each partition; the
+bump array's alignment to the partitions, and the cause of the partition ECO's
+one hold miss (design review row 53).
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
