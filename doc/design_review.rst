@@ -612,9 +612,16 @@ that covers each row, and says where neither exists yet.
        reads 4.66% on VDD and 4.19% on VSS at the partitions' pins, and up
        to 2.2% at the top's own cells beside them (top-signoff-4). The grid
        above the partitions must carry about three times the current it was
-       sized for: bumps, M8 and M9 straps and the partitions' own pins.
+       sized for: bumps, M8 and M9 straps and the partitions' own pins. With
+       M8 and M9 at their widest (2.0 um on a 6 um pitch) and M7 at 1.8 um
+       over the partitions, the routed top reads 1.84% on VDD and 2.36% on
+       VSS at the middle south partition (top-route-7; the command's own drop
+       script by hand, top-signoff-5). Open: the current crosses each
+       partition east to west on M8 and on the partitions' own M6 pins, so
+       those pins, and the bump array's alignment to the partitions, are the
+       next levers.
      - top-signoff-2 (ir), top-route-5, top-signoff-3 (ir), top-route-6,
-       top-signoff-4 (ir)
+       top-signoff-4 (ir), top-route-7, top-signoff-5
    * - 51
      - The tree stage's view of the top passes the western engines' valids
        to their east stages' gate enables (+17.5 ps at SS on engine 0's header

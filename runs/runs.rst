@@ -430,3 +430,23 @@ measure the figure.
      - 0
      - \-
      - engine-eco-4.rst
+   * - top-route-7
+     - copy_top
+     - grid for the partitions' functional current, hold buffer cells in the tree stage, to the final report
+     - -134.5 (tree)
+     - -10,898 (tree)
+     - -61.6 (tree)
+     - 63
+     - 0
+     - \-
+     - top-route-7.rst
+   * - top-signoff-5
+     - copy_top
+     - sign-off in both workloads (without DRC and routing, which were started and stopped) and own checks of the routed top
+     - -342.7
+     - -37,290
+     - -219.1 (shift)
+     - 63
+     - 0
+     - \-
+     - top-signoff-5.rst

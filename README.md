@@ -13,7 +13,7 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after detailed routing](runs/copy_engine_routed_2.png)
 
-![Top after detailed routing, with its violations marked](runs/copy_top_routed_6.png)
+![Top after detailed routing](runs/copy_top_routed_7.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
 partition is routed to GDS and its ECO is the hand-off (engine-eco-3): under the
@@ -22,11 +22,12 @@ and the gate-level runs, and misses on three items, each listed in
 `signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
 the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port from any reachable state) and hold at one scan input at FF (-0.9 ps).
-The top is routed to GDS on a 160 um spine (top-route-6): its global route has
-no overflow, and its detailed route stops after six iterations with 19
-violations, in the squares where the completion status and the descriptor
-dispatch are gathered. Flat timing across both routed levels misses setup by
-265.2 ps and hold by 178.6 ps at SS (top-signoff-4); the sign-off command's
+The top is routed to GDS on a 160 um spine (top-route-7): its detailed route
+ends with no violation after six iterations, on a grid sized for the
+partitions' functional current. The sign-off command's routing and DRC checks
+have not judged that layout yet (each ran too long for the session and was
+stopped, top-signoff-5). Flat timing across both routed levels misses setup
+by 375.5 ps and hold by 62.2 ps at SS (top-signoff-5); the sign-off command's
 figures and open items are in `signoff/pending`. The whole block's 175 chains
 shift clean on the final netlists.
 
@@ -37,18 +38,18 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -248.4 ps routed (sign-off command, SS), -265.2 ps flat | engine-eco-3, top-signoff-4 |
-| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -162.9 ps (func SS) and -297.0 ps (shift SS), both at the register port's write data input, routed (sign-off command), -251.6 ps flat (shift, SS) | engine-eco-3, top-signoff-4 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.5 ps flat, both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-5 |
+| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -59.7 ps (func SS), -77.1 ps (func FF) and -219.1 ps (shift SS), routed (sign-off command), -230.0 ps flat (shift, SS) | engine-eco-3, top-signoff-5 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 166.6 ps SS (core tree; management tree 161.5 ps), 146.2 ps FF, 333.4 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-4 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 196.7 ps SS, 126.4 ps FF, 377.8 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-5 |
 | Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 234.8 ps at TT, 19 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-4 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-4 |
-| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-4 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-5 |
+| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-5, top-signoff-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 4.66% VDD and 4.19% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command; top-signoff-3's 1.944% counted the partitions at 26.5 mW); shift workload 1.62% VDD, 1.46% VSS (pass) | engine-eco-3, top-signoff-4 |
-| Idle standard-cell power at most 15% of full load | 2.2% of the workload's lower bound (RTL activity, routed top) | top-signoff-4 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.84% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (the sign-off command's drop script by hand: the command's own run counted the partitions at 0 mW); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-5 |
+| Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 18 of 20; 100% of lines and branches | bench-4, mutant-tests-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
