@@ -24,7 +24,7 @@ Sign-off, functional workload
 
    PASS  lock, size, structure, design, equiv, crossings (first run)
    PASS  gatesim, rtl, grid, power, placement, parasitics, corners, macros
-         SIGNOFF_PASS_LIST
+         exceptions, constrained, sdc
    OPEN  slack        20 of 30: setup func SS -342.7 ps (u_engine_0/hdr_valid to engine 0's
                       east header stage, entry 1's gate enable; 1,028 endpoints), TT -82.7 ps;
                       output setup -105.5 ps at SS (fab_wr_data[1214] from engine 4's write
@@ -37,7 +37,17 @@ Sign-off, functional workload
                       east header stage entry data, 129 at TT, 66 at FF; capacitance 5 pins
                       over 23.04 fF at every corner, all outputs of hold buffers (hold25913/Y
                       29.6 fF)
-   SIGNOFF_OPEN_LIST
+   OPEN  clocks       7 of 13: port skew 88.9 ps at SS (engine 0's write stage read select),
+                      79.0 ps at TT, 68.6 ps at FF, against 44.4 ps; shift port skew 285.4 ps
+                      against 250 ps (the register port's write data); clock slew 246.0 ps
+                      at TT against 60 ps (engine 3's link stage status valid, 30 of 13,195
+                      pins)
+   FAIL  ir           2 of 3: the drop passes with each partition at 0 mW (below), so the
+                      open item for the drop reads as stale
+   LVS                not finished when the session's time ran out
+
+The second run had not ended when the session's time ran out, with LVS
+still running, and was stopped; it has no verdict line.
 
 Against top-signoff-4 (top-route-6):
 
@@ -68,6 +78,12 @@ Against top-signoff-4 (top-route-6):
    * - router violations
      - 19
      - 0
+   * - port skew, func SS; shift SS
+     - 76.0 ps; 278.3 ps
+     - 88.9 ps; 285.4 ps
+   * - clock slew at TT
+     - 234.8 ps, 19 pins over
+     - 246.0 ps, 30 pins over
    * - static drop VDD / VSS, each partition at 76.5 mW
      - 4.66% / 4.19%
      - 1.84% / 2.36% (the command's script by hand, below)
