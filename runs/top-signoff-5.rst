@@ -44,10 +44,12 @@ Sign-off, functional workload
                       pins)
    FAIL  ir           2 of 3: the drop passes with each partition at 0 mW (below), so the
                       open item for the drop reads as stale
-   LVS                not finished when the session's time ran out
+   LVS                not finished: the run was stopped (below)
 
-The second run had not ended when the session's time ran out, with LVS
-still running, and was stopped; it has no verdict line.
+The second run had not ended after 50 minutes, with LVS still running, and
+was stopped so that this session's records could land; it has no verdict
+line. Its power check counted each partition at 0 mW as well (see the drop,
+below), so the top's workload power is not quoted here.
 
 Against top-signoff-4 (top-route-6):
 
