@@ -68,15 +68,25 @@ copy_top-final:
 
 # ECO
 # Slew and hold repair on the routed top with its extracted parasitics, in a flow variant of its own, which then gets
-# the final report and GDS (eco.tcl). Its detailed route stops after the same iteration as the top's own.
+# the final report and GDS. The repair and its global route (eco.tcl) save a database, copy_top-eco-grt stops there,
+# and the detailed route and fill (eco_route.tcl) start from it. Its detailed route stops after the same iteration as
+# the top's own.
 COPY_TOP_ECO_RESULTS = $(COPY_TOP_WORK)/results/asap7/copy_top/eco
-.PHONY: copy_top-eco
+.PHONY: copy_top-eco-grt copy_top-eco-route copy_top-eco
 copy_top-eco:
+	$(MAKE) --no-print-directory -f $(COPY_TOP_ROOT)/flow/copy_top.mk copy_top-eco-grt
+	$(MAKE) --no-print-directory -f $(COPY_TOP_ROOT)/flow/copy_top.mk copy_top-eco-route
+copy_top-eco-grt:
 	mkdir -p $(COPY_TOP_ECO_RESULTS)
-	rm -f $(COPY_TOP_ECO_RESULTS)/6_1_fill.odb $(COPY_TOP_ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(COPY_TOP_ECO_RESULTS)/6_0_eco_grt.odb $(COPY_TOP_ECO_RESULTS)/6_0_eco_grt.sdc
 	for kind in odb sdc spef; do cp $(COPY_TOP_RESULTS)/6_final.$$kind $(COPY_TOP_ECO_RESULTS)/6_0_routed.$$kind; done
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(COPY_TOP_ROOT)/flow/copy_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=6 ECO_ROUTE_END_ITERATION=5
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=55
+	test -f $(COPY_TOP_ECO_RESULTS)/6_0_eco_grt.odb
+copy_top-eco-route:
+	rm -f $(COPY_TOP_ECO_RESULTS)/6_1_fill.odb $(COPY_TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(COPY_TOP_ROOT)/flow/copy_top/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route ECO_ROUTE_END_ITERATION=5
 	test -f $(COPY_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(COPY_TOP_ECO_RESULTS)/6_1_fill.sdc $(COPY_TOP_ECO_RESULTS)/6_final.sdc

@@ -1,6 +1,6 @@
 # Slew and hold repair on the routed top, timed in both modes with its extracted parasitics at both corners. Existing
-# cells keep their places; only the nets of new or changed cells are routed again, and the result goes to the final
-# report as a filled database.
+# cells keep their places; only the nets of new or changed cells lose their wires and are routed globally again. The
+# detailed route and fill follow in eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(COPY_TOP_FLOW)/flow_constraints.tcl
@@ -26,6 +26,103 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
+# SHIFT-MODE MANAGEMENT TREE
+# In shift mode the management and core trees carry shift_clk_0 from the divider through their own muxes, and the scan
+# chains join their registers. The tree stage balanced the two on a view that started the phase at the mux inputs, and
+# so missed the long wire and its repair buffer in front of the management mux: on top-route-7 the management
+# registers' mean arrival at SS was 775.6 ps against the core registers' 584.4 ps, and sign-off's shift-mode hold
+# missed by 219.1 ps from the link stages to the register port's scan inputs. The phases now start at the divider
+# (flow_constraints.tcl), and buffers of the tree stage's chain behind the management mux are taken out until the two
+# means meet: one first, to measure its step, then as many as the rest of the gap holds. In the functional mode the two
+# clocks are asynchronous, and the register port's budgets follow the tree.
+namespace eval ::top_eco {
+  variable rewire {}
+}
+proc ::top_eco::register_names {clock} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    error "ECO: $clock reaches no register"
+  }
+  return [lmap pin [dict keys [dict get $all $clock]] {get_full_name $pin}]
+}
+proc ::top_eco::shift_means {mgmt_names core_names} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach names [list $mgmt_names $core_names] {
+    set values {}
+    dict for {pin corners} [dict get $all shift_clk_0] {
+      if {[lsearch -exact -sorted $names [get_full_name $pin]] >= 0} {
+        lappend values [dict get $corners WC]
+      }
+    }
+    if {![llength $values]} {
+      error "ECO: shift_clk_0 reaches none of the tree's registers"
+    }
+    lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+# The tree stage's delay buffers behind the management mux, in order from the mux
+proc ::top_eco::management_chain {} {
+  set net [[[[ord::get_db_block] findInst u_clock_control/u_mgmt_mux/u_cell] findITerm Y] getNet]
+  set chain {}
+  while 1 {
+    set loads [lsearch -all -inline -not [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : ""}}] ""]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clock_delay_buffer_* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+proc ::top_eco::remove_chain_buffers {count} {
+  variable rewire
+  set chain [::top_eco::management_chain]
+  set victims [lrange $chain 0 [expr {$count - 1}]]
+  if {![llength $victims]} {
+    return 0
+  }
+  foreach inst $victims {
+    foreach name {A Y} {
+      lappend rewire [[[$inst findITerm $name] getNet] getName]
+    }
+  }
+  remove_buffers {*}[lmap inst $victims {$inst getName}]
+  return [llength $victims]
+}
+set mgmt_names [lsort [::top_eco::register_names mgmt_clk]]
+set core_names [lsort [::top_eco::register_names core_clk]]
+lassign [::top_eco::shift_means $mgmt_names $core_names] mgmt_mean core_mean
+puts [format "ECO: shift_clk_0 at the management registers %.1f ps, at the core registers %.1f ps (WC), chain of %d" \
+  [expr {1e12 * $mgmt_mean}] [expr {1e12 * $core_mean}] [llength [::top_eco::management_chain]]]
+set step 0
+if {$mgmt_mean - $core_mean > 15e-12 && [::top_eco::remove_chain_buffers 1]} {
+  lassign [::top_eco::shift_means $mgmt_names $core_names] after core_mean
+  set step [expr {$mgmt_mean - $after}]
+  set mgmt_mean $after
+  set count [expr {$step > 5e-12 ? int(($mgmt_mean - $core_mean) / $step + 0.5) : 0}]
+  set removed [expr {1 + [::top_eco::remove_chain_buffers $count]}]
+  lassign [::top_eco::shift_means $mgmt_names $core_names] mgmt_mean core_mean
+  puts [format "ECO: %d chain buffers removed at %.1f ps each; shift_clk_0 at the management registers %.1f ps, at the core registers %.1f ps (WC)" \
+    $removed [expr {1e12 * $step}] [expr {1e12 * $mgmt_mean}] [expr {1e12 * $core_mean}]]
+}
+report_slack "after the management tree"
+
+# CLOCK SLEW
+# Leaves of the register trees serve some registers far from their other loads: a core-tree leaf at x = 287 um clocks
+# two link stages' status registers at 336 and 388 um, which read 246.0 ps of clock slew at TT under sign-off against
+# 60 ps (top-signoff-5, 30 pins over). Register clock pins over ECO_CLOCK_SLEW ps at either corner get copies of their
+# leaf buffers, as in the partition's ECO (leaf_copies.tcl). On top-route-7, 36 register clock pins passed 55 ps at WC.
+source $::env(PROJECT_ROOT)/flow/common/leaf_copies.tcl
+lappend ::top_eco::rewire {*}[lmap net [::leaf_copies::repair $::env(ECO_CLOCK_SLEW)] {$net getName}]
+report_slack "after the leaf copies"
+
 set_dont_use $::env(DONT_USE_CELLS)
 ::top_constraints::hold_clock_cells
 
@@ -80,6 +177,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets that the removed chain buffers joined, and the clock nets of the leaf copies, lose their wires too.
+foreach name $::top_eco::rewire {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
+  }
+}
 set rewired 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -93,12 +197,7 @@ puts "ECO: [llength $new_cells] new cells, [dict size $changed] nets of new or c
 # for 8,013.
 global_route -congestion_iterations 10 -allow_congestion -verbose
 
-# ROUTE AND FILL
-# The detailed route stops after ECO_ROUTE_END_ITERATION, as the top's own route does.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The stage's first half ends here with a database, so that the repair can be judged at global route and the detailed
+# route (eco_route.tcl) restarts from it.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_grt.sdc

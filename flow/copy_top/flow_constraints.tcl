@@ -1,10 +1,50 @@
 # The flow's constraints after the clock tree, in both modes at once. With both corners in one session, a generated
 # clock takes the slow corner's latency up to the divider at the fast corner too, so the hold repair chased shift-mode
 # misses of up to 355 ps that no single corner has, and stopped at its buffer limit after 14,589 buffers (top-cts-3,
-# first try). The flow times each shift phase as a clock of its own at its mux inputs, with the divider's waveform.
+# first try). The flow times each shift phase as a clock of its own from the divider's side of its mux inputs, with
+# the divider's waveform.
 # Sign-off keeps the generated clocks, one corner at a time. The clock tree hook reads them again once the tree is
 # balanced, since the port budgets count from the mean clock arrival, and the ECO reads them on the routed top.
 namespace eval ::top_constraints {}
+
+# Each phase is created where it leaves the divider's logic: the one pin that drives all of its clock muxes' inputs,
+# found by walking back from them through buffers. Created on the mux inputs themselves, as before, a phase left out
+# the wires and buffers from the divider to each mux: over the long wire and its repair buffer, the phase reached the
+# management clock's mux 154 ps after the core clock's in sign-off's worst shift-mode hold path (top-signoff-5: -219.1
+# ps at SS, from the core tree's link stages to the register port's scan inputs), which the flow's view did not see.
+# Returns the root pin or port.
+proc ::top_constraints::phase_root {pins} {
+  set roots {}
+  foreach pin $pins {
+    while 1 {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} {
+        error "shift clocks: [get_full_name $pin] is on no net"
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $drivers] == 1 && ![llength $ports]} {
+        set cell [get_cells -of_objects $drivers]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[regexp {^BUF} [get_property $cell ref_name]] && [llength $inputs] == 1} {
+          set pin $inputs
+          continue
+        }
+        set root $drivers
+      } elseif {![llength $drivers] && [llength $ports] == 1} {
+        set root $ports
+      } else {
+        error "shift clocks: [get_full_name $net] has no single driver"
+      }
+      break
+    }
+    lappend roots [get_full_name $root]
+  }
+  if {[llength [lsort -unique $roots]] != 1} {
+    error "shift clocks: the mux inputs have roots [lsort -unique $roots]"
+  }
+  return $root
+}
 
 proc ::top_constraints::read {} {
   set ::clock_tree_built 1
@@ -15,12 +55,15 @@ proc ::top_constraints::read {} {
     if {![llength $clock]} {
       continue
     }
-    set pins [get_property $clock sources]
+    set root [::top_constraints::phase_root [get_property $clock sources]]
     delete_generated_clock $clock
     set rise [expr {$phase * $test_period}]
     create_clock -name shift_clk_$phase -period [expr {4 * $test_period}] \
-      -waveform [list $rise [expr {$rise + 2 * $test_period}]] $pins
+      -waveform [list $rise [expr {$rise + 2 * $test_period}]] $root
   }
+  # The phase's root also drives the divider's next stage, a register on test_clk, which sign-off times from test_clk
+  # through the divider. The flow's phase clocks reach that input as data, and the path is dropped.
+  set_false_path -from [get_clocks shift_clk_*] -to [get_clocks test_clk]
   set_clock_uncertainty -setup 150 [get_clocks shift_clk_*]
   set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
   set_clock_groups -physically_exclusive -group [get_clocks {core_clk mgmt_clk}] -group [get_clocks {test_clk shift_clk_*}]
