@@ -450,3 +450,13 @@ measure the figure.
      - 0
      - \-
      - top-signoff-5.rst
+   * - top-signoff-6
+     - copy_top
+     - DRC of top-route-7 (684 of 3,420 windows, pass); routing and LVS started and stopped; the partition's sign-off repeated on its GDS as written again
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (deck)
+     - \-
+     - top-signoff-6.rst

@@ -24,9 +24,9 @@ the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port from any reachable state) and hold at one scan input at FF (-0.9 ps).
 The top is routed to GDS on a 160 um spine (top-route-7): its detailed route
 ends with no violation after six iterations, on a grid sized for the
-partitions' functional current. The sign-off command's routing and DRC checks
-have not judged that layout yet (each ran too long for the session and was
-stopped, top-signoff-5). Flat timing across both routed levels misses setup
+partitions' functional current. The sign-off command's DRC finds nothing in
+the 684 of its 3,420 windows that it drew (top-signoff-6); its routing and LVS
+checks have not judged that layout (each was stopped for memory and time). Flat timing across both routed levels misses setup
 by 375.5 ps and hold by 62.2 ps at SS (top-signoff-5); the sign-off command's
 figures and open items are in `signoff/pending`. The whole block's 175 chains
 shift clean on the final netlists.
