@@ -58,3 +58,13 @@ Started twice and stopped twice, not judged:
   (36 GB) the memory.
 
 Both wait for the next routed top, with the machine's memory to themselves.
+
+Power and drop of the top
+-------------------------
+
+``--only power,ir -j 1``, its own output folder: the power check passed,
+with the note that each ``copy_engine`` counts with the 76.52 mW of its own
+run, so the partition's repeated run serves the top's drop again. The drop
+solve was then stopped to leave the memory to the ECO's detailed route, and
+the drop of this layout stands as the command's script by hand gave it
+(top-signoff-5).
