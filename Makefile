@@ -37,6 +37,7 @@ signoff:
 	$(MAKE) engine-eco
 	$(MAKE) engine-views
 	$(MAKE) copy_top-final
+	$(MAKE) copy_top-eco
 	status=0; \
 	for config in copy_engine copy_engine_shift copy_top copy_top_shift; do signoff run signoff/$$config.toml || status=1; done; \
 	for check in scan-chains scan-shift reset-four-state flat-timing hierarchy-skew clock-slew idle-power; do $(MAKE) $$check || status=1; done; \

@@ -471,7 +471,8 @@ that covers each row, and says where neither exists yet.
        (14,589 buffers, up to 355 ps left).
      - medium
      - Fixed in the flow: after the tree the shift phases are clocks of their
-       own at the mux inputs, and paths launched by a partition and captured
+       own at the mux inputs (since row 55, at the pin that drives those
+       inputs), and paths launched by a partition and captured
        on a shift clock are dropped, as sign-off's shift mode (``scan_en`` at
        1) does. The repair then finishes (15,694 buffers, top-cts-3).
      - top-cts-3
@@ -537,8 +538,14 @@ that covers each row, and says where neither exists yet.
        stage's input on engine 1's link (375 and 557.0 ps in top-signoff-3);
        the ECO stage's slew repair took 463 pins over to 99 in the flow's
        view of top-route-5 (top-eco-trial-2), but has not yet routed a top.
+       On top-route-7 the ECO stage, routed, took the command's slew misses
+       at SS from 573 to 99 pins and the capacitance misses from 5 to none
+       (top-eco-1, top-signoff-7). Still open: 99 pins at SS, worst 469.8 ps
+       at a wire buffer's input, then the scan enables of engine 0's east
+       header stage.
      - top-signoff-1, top-route-4, top-signoff-2, top-signoff-3,
-       top-eco-trial-1, top-eco-trial-2, top-signoff-4
+       top-eco-trial-1, top-eco-trial-2, top-signoff-4, top-eco-1,
+       top-signoff-7
    * - 48
      - Flat timing on the routed top misses by 463.5 ps at SS on the
        descriptor data from the dispatch to the easternmost partitions, and
@@ -616,12 +623,14 @@ that covers each row, and says where neither exists yet.
        M8 and M9 at their widest (2.0 um on a 6 um pitch) and M7 at 1.8 um
        over the partitions, the routed top reads 1.84% on VDD and 2.36% on
        VSS at the middle south partition (top-route-7; the command's own drop
-       script by hand, top-signoff-5). Open: the current crosses each
+       script by hand, top-signoff-5), and the command's own run reads the
+       same on the ECO's layout (1.85% and 2.36%, top-signoff-7). Open: the
+       current crosses each
        partition east to west on M8 and on the partitions' own M6 pins, so
        those pins, and the bump array's alignment to the partitions, are the
        next levers.
      - top-signoff-2 (ir), top-route-5, top-signoff-3 (ir), top-route-6,
-       top-signoff-4 (ir), top-route-7, top-signoff-5
+       top-signoff-4 (ir), top-route-7, top-signoff-5, top-signoff-7 (ir)
    * - 51
      - The tree stage's view of the top passes the western engines' valids
        to their east stages' gate enables (+17.5 ps at SS on engine 0's header
@@ -655,8 +664,13 @@ that covers each row, and says where neither exists yet.
        of port buffers to their pins missed them (setup -711.4 ps after
        placement, top-route-7's first try), so only the tree stage frees
        them. There the hold repair ended at -61.6 ps with 11,320 buffers
-       (top-route-7). Open: the rest, by the ECO stage on the routed top.
-     - top-route-6, top-eco-trial-2, top-route-7
+       (top-route-7). The ECO stage on top-route-7, routed, then took the
+       command's functional hold to -2.0 ps at SS, -19.4 ps at TT and
+       -34.2 ps at FF (from -59.7, -65.4 and -77.1 ps) with 3,851 buffers
+       (top-eco-1, top-signoff-7). Open: 58 endpoints at FF, on engine 0's
+       read stage inputs from the fabric ports, where the ECO's repair
+       stopped at -22.6 ps in its own view.
+     - top-route-6, top-eco-trial-2, top-route-7, top-eco-1, top-signoff-7
    * - 53
      - The partition's ECO repairs hold to its margin in its own view, and
        sign-off finds one scan input short by more than the margin: 0.9 ps
@@ -683,3 +697,39 @@ that covers each row, and says where neither exists yet.
        -124.6 and -54.3 ps with 2,873 hold buffers (-134.5 and -61.6 ps with
        11,320 in the run).
      - top-route-7 (tree stage and a trial on its placement)
+   * - 55
+     - Sign-off's shift-mode hold misses by 219.1 ps at SS from the core
+       tree's link stages to the register port's scan inputs (top-signoff-5),
+       where the flow's own view of the routed top read no such miss. The
+       flow created each shift phase at its clock muxes' inputs, so it left
+       out the wire from the divider to each mux: the long wire to the
+       management clock's mux, with a repair buffer on it, brought the phase
+       there 154 ps after the core clock's mux. The tree stage then balanced
+       the management tree against the core tree on that view, and its chain
+       behind the management mux put the management registers at 775.6 ps
+       against the core registers' 584.4 ps (SS).
+     - high
+     - Fixed in the flow. Each phase now starts at the one pin that drives
+       all of its mux inputs, found by walking back through buffers, and the
+       flow's view of top-route-7 then reads -219.1 ps on that path, as
+       sign-off does. The ECO stage takes buffers out of the chain behind the
+       management mux until the two trees' shift-mode means meet (six of
+       nine, 32.6 ps each: 585.4 against 584.4 ps), which leaves -59.7 ps at
+       SS before its hold repair; the tree stage balances on the same view
+       from the next top run on.
+     - top-eco-1 (the ECO stage's log), top-signoff-7 (the command's shift
+       hold at SS from -219.1 to -199.7 ps, the worst now on another path,
+       row 56)
+   * - 56
+     - On the ECO's layout the command's worst shift-mode hold is -199.7 ps
+       at SS from the top's ``scan_in`` ports into engine 4's scan inputs (78
+       endpoints; -117.0 ps at FF), a path that the flow's hold repair never
+       saw: the flow reads the functional SDC, which bounds the scan ports by
+       a maximum delay and drops their hold, while sign-off's shift mode
+       gives each ``scan_in`` a minimum input delay of 0 against its phase's
+       mean arrival.
+     - high
+     - Open. The flow's constraints after the tree need the shift mode's
+       scan port budgets in place of the functional SDC's bound, so that the
+       tree stage and the ECO repair hold on them.
+     - top-signoff-7

@@ -10,7 +10,8 @@ CHECKS_SLEW_CORNERS ?= slow typical fast
 CHECKS_ENGINE_VARIANT ?= eco
 CHECKS_ENGINE_RESULTS ?= $(CHECKS_ROOT)/build/copy_engine/results/asap7/copy_engine/$(CHECKS_ENGINE_VARIANT)
 CHECKS_ENGINE_VIEWS ?= $(CHECKS_ROOT)/build/copy_engine/views
-CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/copy_top/results/asap7/copy_top/base
+# The top's hand-off is its ECO too (make copy_top-eco).
+CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/copy_top/results/asap7/copy_top/eco
 
 FLAT_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 FLAT_TOP_PARASITICS ?= $(CHECKS_TOP_RESULTS)/6_final.spef

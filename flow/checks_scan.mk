@@ -9,7 +9,8 @@ SCAN_ENGINE_RESULTS ?= $(SCAN_ROOT)/build/copy_engine/results/asap7/copy_engine
 SCAN_ENGINE_DIR ?= $(SCAN_ENGINE_RESULTS)/eco/
 SCAN_ENGINE_DATABASE ?= $(SCAN_ENGINE_DIR)6_final.odb
 SCAN_ENGINE_NETLIST ?= $(SCAN_ENGINE_DIR)6_final.v
-SCAN_TOP_RESULTS ?= $(SCAN_ROOT)/build/copy_top/results/asap7/copy_top/base
+# The top's hand-off is its ECO (make copy_top-eco).
+SCAN_TOP_RESULTS ?= $(SCAN_ROOT)/build/copy_top/results/asap7/copy_top/eco
 SCAN_TOP_DATABASE ?= $(SCAN_TOP_RESULTS)/6_final.odb
 SCAN_TOP_NETLIST ?= $(SCAN_TOP_RESULTS)/6_final.v
 

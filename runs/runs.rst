@@ -460,3 +460,23 @@ measure the figure.
      - 0 (deck)
      - \-
      - top-signoff-6.rst
+   * - top-eco-1
+     - copy_top
+     - ECO on top-route-7: shift-mode management tree trimmed, 14 leaf copies, slew and hold repair (4,114 cells), detailed route from the guides, to the final report and GDS; the top's hand-off
+     - -342.6 (flow)
+     - \-
+     - +6.0 WC, -22.6 BC (flow)
+     - 0
+     - 0
+     - \-
+     - top-eco-1.rst
+   * - top-signoff-7
+     - copy_top
+     - sign-off of top-eco-1's layout in both workloads (without routing and LVS), scan chains and scan shift
+     - -351.4
+     - -32,570
+     - -199.7 (shift)
+     - 0
+     - 0
+     - \-
+     - top-signoff-7.rst

@@ -6,10 +6,11 @@ patience = 4
 [vars]
 engine_views = "build/copy_engine/views"
 
+# The top's hand-off is its ECO's layout (make copy_top-eco), synthesized in the base flow.
 [files]
 synth = "build/copy_top/results/asap7/copy_top/base/1_2_yosys.v"
-odb = "build/copy_top/results/asap7/copy_top/base/6_final.odb"
-gds = "build/copy_top/results/asap7/copy_top/base/6_final.gds"
+odb = "build/copy_top/results/asap7/copy_top/eco/6_final.odb"
+gds = "build/copy_top/results/asap7/copy_top/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -13,7 +13,7 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after detailed routing](runs/copy_engine_routed_2.png)
 
-![Top after detailed routing](runs/copy_top_routed_7.png)
+![Top after detailed routing and its ECO](runs/copy_top_eco_1.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
 partition is routed to GDS and its ECO is the hand-off (engine-eco-3): under the
@@ -22,14 +22,18 @@ and the gate-level runs, and misses on three items, each listed in
 `signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
 the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port from any reachable state) and hold at one scan input at FF (-0.9 ps).
-The top is routed to GDS on a 160 um spine (top-route-7): its detailed route
-ends with no violation after six iterations, on a grid sized for the
-partitions' functional current. The sign-off command's DRC finds nothing in
-the 684 of its 3,420 windows that it drew (top-signoff-6); its routing and LVS
-checks have not judged that layout (each was stopped for memory and time). Flat timing across both routed levels misses setup
+The top is routed to GDS on a 160 um spine (top-route-7), on a grid sized
+for the partitions' functional current, and its ECO's layout is the top's
+hand-off (top-eco-1): it balances the management tree against the core tree
+in shift mode, copies far leaf buffers and repairs slew and hold, and its
+detailed route ends with no violation. The sign-off command's DRC finds
+nothing in the 684 of its 3,420 windows that it draws, on that layout
+(top-signoff-7) as on top-route-7 (top-signoff-6); its routing and LVS checks
+have not judged either layout (each was stopped for memory and time, or left
+out). Flat timing across both routed levels misses setup
 by 375.5 ps and hold by 62.2 ps at SS (top-signoff-5); the sign-off command's
 figures and open items are in `signoff/pending`. The whole block's 175 chains
-shift clean on the final netlists.
+shift clean on the final netlists (top-signoff-7).
 
 ## Targets and results
 
@@ -38,17 +42,17 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.5 ps flat, both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-5 |
-| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -59.7 ps (func SS), -77.1 ps (func FF) and -219.1 ps (shift SS), routed (sign-off command), -230.0 ps flat (shift, SS) | engine-eco-3, top-signoff-5 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -351.4 ps routed (sign-off command, SS), on engine 0's header valid into its east stage; -375.5 ps flat on top-route-7 | engine-eco-3, top-signoff-7, top-signoff-5 |
+| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -2.0 ps (func SS), -34.2 ps (func FF) and -199.7 ps (shift SS, the top's scan inputs into a partition), routed (sign-off command); -230.0 ps flat (shift, SS) on top-route-7 | engine-eco-3, top-signoff-7, top-signoff-5 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 196.7 ps SS, 126.4 ps FF, 377.8 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-5 |
-| Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 234.8 ps at TT, 19 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-4 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 196.7 ps SS, 126.4 ps FF, 377.8 ps shift SS on top-route-7 (own script, not run on the ECO's layout) | engine-eco-3, top-signoff-5 |
+| Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 63.9 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-7 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-5 |
-| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-5, top-signoff-4 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-7 |
+| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-7, top-signoff-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.84% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (the sign-off command's drop script by hand: the command's own run counted the partitions at 0 mW); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-5 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command, top-route-7) | engine-eco-3, top-signoff-7, top-signoff-5 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 18 of 20; 100% of lines and branches | bench-4, mutant-tests-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
@@ -60,24 +64,31 @@ with six engines (top-place-2), and the spine is 160 um tall, the plan's first
 lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 47, 48, 50 to 53). The next runs are: the
-top from its tree stage with the partitions' clock pins balanced at a measured
-step (a trial on top-route-7's placement brought them within 10.9 ps, and hold
-after the tree to -54.3 ps with 2,873 buffers); the routed top's hold, slew and
-last router violations by the ECO stage, whose global route takes about a
-minute (top-eco-trial-2); a relay register with one more credit on the western
-engines' write and header links, which cross the die both ways in one cycle
-(an RTL change at both levels); one reset pipeline flop for engine 0 near its
-pin; a wire estimate or layer assignment that keeps the long links off M2 and
-M3; the partition's denser M5 grid (engine-ir-1), routed, with more of its M6
-pins, which carry the top's current east to west over each partition; the
-bump array's alignment to the partitions, and the cause of the partition ECO's
-one hold miss (design review row 53).
+review's open rows (35, 36, 40, 41, 47, 48, 50 to 53, 56). The next runs are:
+the shift mode's scan port budgets in the flow's constraints, so that the tree
+stage and the ECO repair hold on the top's scan inputs into the partitions
+(row 56); the top from its tree stage with the partitions' clock pins balanced
+at a measured step (a trial on top-route-7's placement brought them within
+10.9 ps, and hold after the tree to -54.3 ps with 2,873 buffers) and the
+management tree balanced on the corrected shift view; a relay register with
+one more credit on the western engines' write and header links, which cross
+the die both ways in one cycle (an RTL change at both levels); one reset
+pipeline flop for engine 0 near its pin; a wire estimate or layer assignment
+that keeps the long links off M2 and M3; the partition's denser M5 grid
+(engine-ir-1), routed, with more of its M6 pins, which carry the top's current
+east to west over each partition; the bump array's alignment to the
+partitions; the cause of the partition ECO's one hold miss (design review row
+53); and the command's routing and LVS checks on the top with the machine's
+memory to themselves (each traces every wire in about 23 GB).
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
-top's (`make copy_top-eco`) repairs slew and hold on the routed top; it has
-been run to its global route, not yet to the end.
+top's (`make copy_top-eco`, in two stages: `copy_top-eco-grt` saves the
+repaired database after its global route, `copy_top-eco-route` routes it in
+detail and writes the final report and GDS) balances the management tree
+against the core tree in shift mode, copies the leaf buffers of far register
+clock pins, and repairs slew and hold; its layout is the top's hand-off
+(top-eco-1), and its detailed route ends clean.
 
 ## Building and testing
 
@@ -93,7 +104,7 @@ drop analysis shared the machine (coverage and mutants 13.3 minutes).
 | `make bench` | the eleven bench runs on RTL |
 | `make model` | the two Murphi models of the read-tag and staging-ring protocol (needs the rumur package; outside CI) |
 | `make engine-place`, `make engine-cts`, ... | partition flow stages (`synth floorplan place cts route final views`) |
-| `make copy_top-place`, ... | top flow stages (`synth floorplan place cts grt route final`) |
+| `make copy_top-place`, ... | top flow stages (`synth floorplan place cts grt route final eco`) |
 | `make scan-chains`, `make scan-shift`, `make reset-four-state` | chain and phase-group maps, scan shift simulation through every chain, four-state reset simulation |
 | `make flat-timing`, `make hierarchy-skew`, `make clock-slew`, `make idle-power` | the project's own checks on the routed levels |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command |
