@@ -94,6 +94,15 @@ the fabric ports, where the ECO's repair stopped (top-eco-1). The shift-mode
 hold left is on the top's scan inputs into the partitions, which the flow
 does not time for hold (row 56).
 
+Shift workload
+--------------
+
+.. code-block:: text
+
+   PASS  lock, power (186.72 mW), ir (0.64% on VDD, 0.82% on VSS, limit 1.8%)
+
+The run ends SIGNOFF PARTIAL (checks left out), with nothing open.
+
 DRC
 ---
 

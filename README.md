@@ -52,7 +52,7 @@ has a typical-only view, so every figure through it is an estimate.
 | Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-7 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-7, top-signoff-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command, top-route-7) | engine-eco-3, top-signoff-7, top-signoff-5 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-7 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 18 of 20; 100% of lines and branches | bench-4, mutant-tests-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
