@@ -30,9 +30,11 @@ detailed route ends with no violation. The sign-off command's DRC finds
 nothing in the 684 of its 3,420 windows that it draws, on that layout
 (top-signoff-7) as on top-route-7 (top-signoff-6); its routing and LVS checks
 have not judged either layout (each was stopped for memory and time, or left
-out). Flat timing across both routed levels misses setup
-by 375.5 ps and hold by 62.2 ps at SS (top-signoff-5); the sign-off command's
-figures and open items are in `signoff/pending`. The whole block's 175 chains
+out). On the ECO's layout the command misses setup by 351.4 ps at SS on the
+western links, hold by 34.2 ps at FF and by 199.7 ps in shift mode at the top's
+scan inputs, and the drop by 0.56 points (top-signoff-7); flat timing, last run
+on top-route-7, missed setup by 375.5 ps and hold by 62.2 ps at SS
+(top-signoff-5). The open items and their figures are in `signoff/pending`. The whole block's 175 chains
 shift clean on the final netlists (top-signoff-7).
 
 ## Targets and results
