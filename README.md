@@ -28,9 +28,10 @@ hand-off (top-eco-1): it balances the management tree against the core tree
 in shift mode, copies far leaf buffers and repairs slew and hold, and its
 detailed route ends with no violation. The sign-off command's DRC finds
 nothing in the 684 of its 3,420 windows that it draws, on that layout
-(top-signoff-7) as on top-route-7 (top-signoff-6); its routing and LVS checks
-have not judged either layout (each was stopped for memory and time, or left
-out). On the ECO's layout the command misses setup by 351.4 ps at SS on the
+(top-signoff-7) as on top-route-7 (top-signoff-6), and its LVS passes on the
+ECO's layout (top-signoff-7); its routing check has not judged a routed top
+(its trace of every wire takes about 23 GB, and its checker about three hours
+on two threads). On the ECO's layout the command misses setup by 351.4 ps at SS on the
 western links, hold by 34.2 ps at FF and by 199.7 ps in shift mode at the top's
 scan inputs, and the drop by 0.56 points (top-signoff-7); flat timing, last run
 on top-route-7, missed setup by 375.5 ps and hold by 62.2 ps at SS
@@ -80,8 +81,8 @@ that keeps the long links off M2 and M3; the partition's denser M5 grid
 (engine-ir-1), routed, with more of its M6 pins, which carry the top's current
 east to west over each partition; the bump array's alignment to the
 partitions; the cause of the partition ECO's one hold miss (design review row
-53); and the command's routing and LVS checks on the top with the machine's
-memory to themselves (each traces every wire in about 23 GB).
+53); and the command's routing check on the top with the machine to itself
+(its trace of every wire takes about 23 GB).
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
