@@ -147,4 +147,21 @@ Own checks
        (compile 106 s, simulation 2,254 s on one core shared with the shift
        workload's run)
 
-Not run on this layout: the command's routing check.
+   * - flat timing (``make flat-timing``, own work folder, CPUs 0 to 3)
+     - fail: func SS setup -384.0 ps, hold -5.8 ps; func FF setup +56.9 ps,
+       hold -38.2 ps; shift SS setup +26.7 ps, hold -24.0 ps; shift FF
+       setup +402.8 ps, hold -40.8 ps (top-signoff-5 on top-route-7: -375.5
+       and -62.2 ps at func SS, shift SS hold -230.0 ps). Flat, the worst
+       shift hold at SS is -24.0 ps, where the command, which times the
+       partitions by their Liberty views, reads -199.7 ps on the top's scan
+       inputs into a partition; the cause of that difference was not looked
+       into
+   * - skew (``make hierarchy-skew``)
+     - fail: within a partition 45.3 ps at SS and 49.4 ps at FF against
+       80 ps; across the hierarchy 195.5 ps at func SS, 120.4 ps at func FF
+       and 247.7 ps at shift SS, against 100 ps (196.7, 126.4 and 377.8 ps in
+       top-signoff-5); shift FF had not ended when this record was written
+
+Not run to the end when this record was written: the skew at shift FF, the
+clock slew script and idle power (their figures stand for top-route-7,
+top-signoff-5). Not run on this layout: the command's routing check.
