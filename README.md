@@ -33,9 +33,9 @@ ECO's layout (top-signoff-7); its routing check has not judged a routed top
 (its trace of every wire takes about 23 GB, and its checker about three hours
 on two threads). On the ECO's layout the command misses setup by 351.4 ps at SS on the
 western links, hold by 34.2 ps at FF and by 199.7 ps in shift mode at the top's
-scan inputs, and the drop by 0.56 points (top-signoff-7); flat timing, last run
-on top-route-7, missed setup by 375.5 ps and hold by 62.2 ps at SS
-(top-signoff-5). The open items and their figures are in `signoff/pending`. The whole block's 175 chains
+scan inputs, and the drop by 0.56 points; flat timing misses setup by 384.0 ps
+and hold by 5.8 ps at SS and 40.8 ps at FF (top-signoff-7). The open items and
+their figures are in `signoff/pending`. The whole block's 175 chains
 shift clean on the final netlists (top-signoff-7).
 
 ## Targets and results
@@ -45,10 +45,10 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -351.4 ps routed (sign-off command, SS), on engine 0's header valid into its east stage; -375.5 ps flat on top-route-7 | engine-eco-3, top-signoff-7, top-signoff-5 |
-| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -2.0 ps (func SS), -34.2 ps (func FF) and -199.7 ps (shift SS, the top's scan inputs into a partition), routed (sign-off command); -230.0 ps flat (shift, SS) on top-route-7 | engine-eco-3, top-signoff-7, top-signoff-5 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -351.4 ps routed (sign-off command, SS), -384.0 ps flat, both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-7 |
+| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -2.0 ps (func SS), -34.2 ps (func FF) and -199.7 ps (shift SS, the top's scan inputs into a partition), routed (sign-off command); flat -5.8 ps (func SS), -38.2 ps (func FF), -24.0 ps (shift SS) | engine-eco-3, top-signoff-7 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 196.7 ps SS, 126.4 ps FF, 377.8 ps shift SS on top-route-7 (own script, not run on the ECO's layout) | engine-eco-3, top-signoff-5 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 195.5 ps SS, 120.4 ps FF, 247.7 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-7 |
 | Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 63.9 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-7 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
