@@ -159,9 +159,13 @@ Own checks
    * - skew (``make hierarchy-skew``)
      - fail: within a partition 45.3 ps at SS and 49.4 ps at FF against
        80 ps; across the hierarchy 195.5 ps at func SS, 120.4 ps at func FF
-       and 247.7 ps at shift SS, against 100 ps (196.7, 126.4 and 377.8 ps in
-       top-signoff-5); shift FF had not ended when this record was written
+       and 247.7 ps at shift SS and 158.7 ps at shift FF, against 100 ps
+       (196.7, 126.4, 377.8 and 239.7 ps in top-signoff-5)
+   * - clock slew (``make clock-slew``), every clock tree pin
+     - passes only because the SDC sets no clock slew limit: up to 116.9 ps
+       in the partition, 183.3 to 190.1 ps at the top (244.8 to 250.1 ps in
+       top-signoff-5)
 
-Not run to the end when this record was written: the skew at shift FF, the
-clock slew script and idle power (their figures stand for top-route-7,
-top-signoff-5). Not run on this layout: the command's routing check.
+Not run to the end when this record was written: idle power (its figure
+stands for top-route-7, top-signoff-5). Not run on this layout: the
+command's routing check.
