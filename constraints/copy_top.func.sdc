@@ -87,8 +87,12 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 # SCAN PORTS
 # With scan_en at 0 the chains carry no functional data, and the shift mode times these ports
 # against their phases. Here they are only bounded, to the share of the shift period that the
-# shift mode leaves inside the block, and their hold is checked there.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 3000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+# shift mode leaves inside the block, and their hold is checked there. The layout flow's ECO,
+# which times both modes in one session, gives them the shift mode's budgets instead
+# (::flow_scan_port_budgets), so that it repairs their hold.
+if { ![info exists ::flow_scan_port_budgets] || !$::flow_scan_port_budgets } {
+  set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 3000 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_false_path -hold -to [get_ports scan_out*]
+}

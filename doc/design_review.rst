@@ -729,7 +729,14 @@ that covers each row, and says where neither exists yet.
        gives each ``scan_in`` a minimum input delay of 0 against its phase's
        mean arrival.
      - high
-     - Open. The flow's constraints after the tree need the shift mode's
-       scan port budgets in place of the functional SDC's bound, so that the
-       tree stage and the ECO repair hold on them.
-     - top-signoff-7
+     - In the flow's ECO. The ECO gives the scan ports the shift mode's
+       budgets in place of the functional SDC's bound and hold exception,
+       counted as sign-off counts them: from the phase's mean arrival at the
+       top's registers, or, for a phase that reaches none (engines 2 to 5),
+       from the engine's clock mux input, where sign-off defines the phase.
+       The ECO now reads -221.6 ps at WC on these paths before its repair and
+       repairs them to +6.0 ps (top-eco-2, global route). The tree stage
+       still reads the functional bound: it reads its constraints twice in
+       one session, and a port's input delay with a reference pin cannot be
+       replaced there. Open until sign-off of top-eco-2's layout.
+     - top-signoff-7, top-eco-2

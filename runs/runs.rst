@@ -480,3 +480,13 @@ measure the figure.
      - 0
      - \-
      - top-signoff-7.rst
+   * - top-eco-2
+     - copy_top
+     - ECO on top-route-7 as top-eco-1, with the scan ports' shift budgets and hold buffers for the last endpoints (5,378 cells); global route (detailed route in progress at this record)
+     - -342.6 (flow)
+     - \-
+     - +6.0 WC, -4.3 BC (flow)
+     - 0
+     - \-
+     - \-
+     - top-eco-2.rst

@@ -2,10 +2,13 @@
 # cells keep their places; only the nets of new or changed cells lose their wires and are routed globally again. The
 # detailed route and fill follow in eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+# The routed stage's SDC carries the functional constraints' hold exception on the scan ports, which a second read of
+# the constraints cannot take back, so the ECO starts from an empty one and reads its own.
+load_design 6_0_routed.odb 6_0_eco_start.sdc
 source $::env(COPY_TOP_FLOW)/flow_constraints.tcl
 source $::env(COPY_TOP_FLOW)/band_blockages.tcl
-::top_constraints::read
+# The scan ports with the shift mode's budgets, so that their hold is repaired too (flow_constraints.tcl).
+::top_constraints::read 1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
 }
@@ -137,8 +140,14 @@ repair_design -verbose
 # at SS and -13.0 ps at FF after 8,046 (top-eco-trial-2), and a second pass gained nothing.
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-::top_constraints::release_clock_cells
 report_slack "after repair"
+
+# The endpoints that the repair leaves under its margin (RSZ-0064) get buffers of their own in front of their pins, while
+# their setup slack stays over ECO_HOLD_SETUP_MARGIN (hold_buffers.tcl).
+source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
+::hold_buffers::repair BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_MARGIN) 12
+::top_constraints::release_clock_cells
+report_slack "after the hold buffers"
 
 # PLACEMENT
 # The existing cells that kept their size are locked, so that only the new buffers and the resized cells move into

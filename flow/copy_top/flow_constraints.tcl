@@ -46,8 +46,12 @@ proc ::top_constraints::phase_root {pins} {
   return $root
 }
 
-proc ::top_constraints::read {} {
+# With scan_ports at 1, the scan ports get the shift mode's budgets against their chains' phases in place of the
+# functional constraints' bound (scan_port_budgets below). The ECO reads them so; the tree stage, which reads the
+# constraints twice in one session, does not, since a port's input delay with a reference pin cannot be replaced there.
+proc ::top_constraints::read {{scan_ports 0}} {
   set ::clock_tree_built 1
+  set ::flow_scan_port_budgets $scan_ports
   uplevel #0 {read_sdc $::env(COPY_TOP_SDC)}
   set test_period [get_property [get_clocks test_clk] period]
   foreach phase {0 1 2 3} {
@@ -75,6 +79,56 @@ proc ::top_constraints::read {} {
   # slowed each timing update tenfold.)
   set_false_path -from [get_cells u_engine_*] -to [get_clocks shift_clk_*]
   set_propagated_clock [all_clocks]
+  if {$scan_ports} {
+    ::top_constraints::scan_port_budgets
+  }
+}
+
+# The shift mode's scan port budgets (its constraints' PORT BUDGETS): 2000 ps of the 5 ns phase period outside the block,
+# with a minimum of 0, against the phase of the chain behind each port. Each engine's chains run on phase (engine / 2)
+# mod 4, the top's own chains on the first. Sign-off counts them from the phase's mean arrival at the top's registers;
+# a phase that reaches no register of the top (engines 2 to 5) has no mean, and sign-off then counts from the phase's
+# own latency where its generated clock is defined, at the engine's clock mux input. The flow's phases start at the
+# divider, so it names that mux input as the reference pin: counted from the root instead, the flow read -520.8 ps at
+# WC where sign-off reads -199.7 ps at SS (scan_in[102] into engine 4, top-eco-2 trial). Under the functional
+# constraints' hold exception the flow had never timed these paths for hold (top-signoff-7). Returns the number of ports.
+proc ::top_constraints::scan_port_budgets {} {
+  set budget 2000
+  set engines [llength [get_ports fab_rd_valid*]]
+  set engine_chains [llength [get_pins u_engine_0/scan_in*]]
+  set bits [llength [get_ports scan_in*]]
+  if {$engine_chains == 0 || $bits != [llength [get_ports scan_out*]]} {
+    error "scan ports: $bits scan inputs, [llength [get_ports scan_out*]] scan outputs, $engine_chains chains an engine"
+  }
+  # Groups of ports by the engine behind them, the top's own chains as engine -1
+  set groups [dict create]
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set engine [expr {$bit / $engine_chains}]
+    dict lappend groups [expr {$engine < $engines ? $engine : -1}] $bit
+  }
+  set means [dict create]
+  dict for {engine group} $groups {
+    set phase [expr {$engine < 0 ? 0 : ($engine / 2) % 4}]
+    if {![dict exists $means $phase]} {
+      dict set means $phase [at_mean_arrival shift_clk_$phase]
+    }
+    set outside [dict get $means $phase]
+    if {[llength $outside] != 4} {
+      if {$engine < 0} {
+        error "scan ports: shift_clk_$phase reaches no register of the top"
+      }
+      set mux_input [get_pins u_clock_control/engine\[$engine\].u_clock_mux/u_cell/B1]
+      set outside [list -clock shift_clk_$phase -reference_pin $mux_input]
+    }
+    set inputs [lmap bit $group {get_ports scan_in\[$bit\]}]
+    set outputs [lmap bit $group {get_ports scan_out\[$bit\]}]
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+    puts "Scan ports: [llength $group] on shift_clk_$phase, counted from [get_full_name [lindex $outside 3]]"
+  }
+  return $bits
 }
 
 # The clock muxes and clock gates, each the one cell of its wrapper, stay as they are through a timing repair; their
