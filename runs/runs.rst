@@ -480,6 +480,16 @@ measure the figure.
      - 0
      - \-
      - top-signoff-7.rst
+   * - top-signoff-8
+     - copy_top
+     - the command's routing check on top-eco-1's layout: no rule violation, open, short or net outside the die (67 minutes, two threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-signoff-8.rst
    * - top-eco-2
      - copy_top
      - ECO on top-route-7 as top-eco-1, with the scan ports' shift budgets and hold buffers for the last endpoints (5,378 cells); global route (detailed route in progress at this record)

@@ -29,9 +29,9 @@ in shift mode, copies far leaf buffers and repairs slew and hold, and its
 detailed route ends with no violation. The sign-off command's DRC finds
 nothing in the 684 of its 3,420 windows that it draws, on that layout
 (top-signoff-7) as on top-route-7 (top-signoff-6), and its LVS passes on the
-ECO's layout (top-signoff-7); its routing check has not judged a routed top
-(its trace of every wire takes about 23 GB, and its checker about three hours
-on two threads). On the ECO's layout the command misses setup by 351.4 ps at SS on the
+ECO's layout (top-signoff-7), and so does its routing check: no rule
+violation, open or short (top-signoff-8, 67 minutes on two threads with the
+machine nearly to itself). On the ECO's layout the command misses setup by 351.4 ps at SS on the
 western links, hold by 34.2 ps at FF and by 199.7 ps in shift mode at the top's
 scan inputs, and the drop by 0.56 points; flat timing misses setup by 384.0 ps
 and hold by 5.8 ps at SS and 40.8 ps at FF (top-signoff-7). The open items and
@@ -68,9 +68,10 @@ lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
 review's open rows (35, 36, 40, 41, 47, 48, 50 to 53, 56). The next runs are:
-the shift mode's scan port budgets in the flow's constraints, so that the tree
-stage and the ECO repair hold on the top's scan inputs into the partitions
-(row 56); the top from its tree stage with the partitions' clock pins balanced
+the sign-off of top-eco-2, the ECO run again with the shift mode's scan port
+budgets, so that it repairs hold on the top's scan inputs into the partitions
+(row 56), and with buffers of its own for the hold endpoints that the repair
+leaves; the same budgets in the tree stage; the top from its tree stage with the partitions' clock pins balanced
 at a measured step (a trial on top-route-7's placement brought them within
 10.9 ps, and hold after the tree to -54.3 ps with 2,873 buffers) and the
 management tree balanced on the corrected shift view; a relay register with
@@ -81,8 +82,7 @@ that keeps the long links off M2 and M3; the partition's denser M5 grid
 (engine-ir-1), routed, with more of its M6 pins, which carry the top's current
 east to west over each partition; the bump array's alignment to the
 partitions; the cause of the partition ECO's one hold miss (design review row
-53); and the command's routing check on the top with the machine to itself
-(its trace of every wire takes about 23 GB).
+53).
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
@@ -91,7 +91,10 @@ repaired database after its global route, `copy_top-eco-route` routes it in
 detail and writes the final report and GDS) balances the management tree
 against the core tree in shift mode, copies the leaf buffers of far register
 clock pins, and repairs slew and hold; its layout is the top's hand-off
-(top-eco-1), and its detailed route ends clean.
+(top-eco-1), and its detailed route ends clean. Since top-eco-1 the stage
+also times the scan ports with the shift mode's budgets and puts buffers of
+its own in front of the hold endpoints that the repair leaves (top-eco-2:
+hold at BC -4.3 ps in the flow's view at global route, against -22.6 ps).
 
 ## Building and testing
 
