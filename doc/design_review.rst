@@ -736,7 +736,11 @@ that covers each row, and says where neither exists yet.
        from the engine's clock mux input, where sign-off defines the phase.
        The ECO now reads -221.6 ps at WC on these paths before its repair and
        repairs them to +6.0 ps (top-eco-2, global route). The tree stage
-       still reads the functional bound: it reads its constraints twice in
-       one session, and a port's input delay with a reference pin cannot be
-       replaced there. Open until sign-off of top-eco-2's layout.
+       reads its constraints twice in one session, and neither an exception
+       nor a port's input delay with a reference pin can be taken back there,
+       so it now reads the scan ports with neither first and with the budgets
+       at its second read. That sequence was run in a probe on top-eco-2's
+       global-route database (engine 4's scan inputs at +77.9 ps on its
+       global-route parasitics, no error), not yet in a tree stage. Open
+       until sign-off of top-eco-2's layout.
      - top-signoff-7, top-eco-2

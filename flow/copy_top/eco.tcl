@@ -8,7 +8,7 @@ load_design 6_0_routed.odb 6_0_eco_start.sdc
 source $::env(COPY_TOP_FLOW)/flow_constraints.tcl
 source $::env(COPY_TOP_FLOW)/band_blockages.tcl
 # The scan ports with the shift mode's budgets, so that their hold is repaired too (flow_constraints.tcl).
-::top_constraints::read 1
+::top_constraints::read budgets
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
 }

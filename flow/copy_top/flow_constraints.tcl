@@ -46,12 +46,17 @@ proc ::top_constraints::phase_root {pins} {
   return $root
 }
 
-# With scan_ports at 1, the scan ports get the shift mode's budgets against their chains' phases in place of the
-# functional constraints' bound (scan_port_budgets below). The ECO reads them so; the tree stage, which reads the
-# constraints twice in one session, does not, since a port's input delay with a reference pin cannot be replaced there.
-proc ::top_constraints::read {{scan_ports 0}} {
+# The scan ports take the functional constraints' bound and hold exception (scan_ports "bound"), or the shift mode's
+# budgets against their chains' phases (scan_ports "budgets", scan_port_budgets below), or neither for now ("later").
+# An exception cannot be taken back, and an input delay with a reference pin cannot be replaced once its clock is
+# created again, so a session that reads the constraints twice, as the tree stage does, reads them "later" first and
+# "budgets" at the end.
+proc ::top_constraints::read {{scan_ports bound}} {
+  if {$scan_ports ni {bound later budgets}} {
+    error "top constraints: scan ports $scan_ports, not bound, later or budgets"
+  }
   set ::clock_tree_built 1
-  set ::flow_scan_port_budgets $scan_ports
+  set ::flow_scan_port_budgets [expr {$scan_ports ne "bound"}]
   uplevel #0 {read_sdc $::env(COPY_TOP_SDC)}
   set test_period [get_property [get_clocks test_clk] period]
   foreach phase {0 1 2 3} {
@@ -79,7 +84,7 @@ proc ::top_constraints::read {{scan_ports 0}} {
   # slowed each timing update tenfold.)
   set_false_path -from [get_cells u_engine_*] -to [get_clocks shift_clk_*]
   set_propagated_clock [all_clocks]
-  if {$scan_ports} {
+  if {$scan_ports eq "budgets"} {
     ::top_constraints::scan_port_budgets
   }
 }

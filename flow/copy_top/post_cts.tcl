@@ -7,10 +7,11 @@ namespace eval ::top_cts {}
 # CONSTRAINTS
 # Both modes at once, the shift phases as clocks of their own (flow_constraints.tcl).
 source $::env(COPY_TOP_FLOW)/flow_constraints.tcl
-proc ::top_cts::read_constraints {} {
-  ::top_constraints::read
+proc ::top_cts::read_constraints {scan_ports} {
+  ::top_constraints::read $scan_ports
 }
-::top_cts::read_constraints
+# The scan ports get the shift mode's budgets at the second read, once the tree is balanced (flow_constraints.tcl).
+::top_cts::read_constraints later
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -354,7 +355,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # CONSTRAINTS AGAIN
 # The port budgets follow the balanced tree.
-::top_cts::read_constraints
+::top_cts::read_constraints budgets
 estimate_parasitics -placement
 
 # RESULT PER CORNER
