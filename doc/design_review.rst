@@ -542,10 +542,21 @@ that covers each row, and says where neither exists yet.
        at SS from 573 to 99 pins and the capacitance misses from 5 to none
        (top-eco-1, top-signoff-7). Still open: 99 pins at SS, worst 469.8 ps
        at a wire buffer's input, then the scan enables of engine 0's east
-       header stage.
+       header stage. A probe of top-eco-2's global-route database with
+       top-route-7's SPEF found why the ECO leaves them: the scan enable net
+       of that stage (31 loads, one BUFx16f) reads 452 ps at WC from the
+       SPEF, but the ECO's design repair runs with no estimated parasitics
+       (EST-0027) and so judges slew by the wire load model, without the
+       wire; it repaired 323 nets of the 675 pins that the timer showed over.
+       Placement estimates are no way round it: a second probe, on
+       top-route-7's database, read that scan enable at 163.7 ps from them
+       (27 pins over in all) against 451.6 ps from the SPEF, so the routed
+       wires are far longer or more resistive than the estimate, as on the
+       long links (row 48). A repair that reads the SPEF's slews and buffers
+       the far loads itself is the next step for the ECO.
      - top-signoff-1, top-route-4, top-signoff-2, top-signoff-3,
        top-eco-trial-1, top-eco-trial-2, top-signoff-4, top-eco-1,
-       top-signoff-7
+       top-signoff-7, top-eco-2
    * - 48
      - Flat timing on the routed top misses by 463.5 ps at SS on the
        descriptor data from the dispatch to the easternmost partitions, and
