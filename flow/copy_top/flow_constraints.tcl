@@ -93,10 +93,12 @@ proc ::top_constraints::read {{scan_ports bound}} {
 # with a minimum of 0, against the phase of the chain behind each port. Each engine's chains run on phase (engine / 2)
 # mod 4, the top's own chains on the first. Sign-off counts them from the phase's mean arrival at the top's registers;
 # a phase that reaches no register of the top (engines 2 to 5) has no mean, and sign-off then counts from the phase's
-# own latency where its generated clock is defined, at the engine's clock mux input. The flow's phases start at the
-# divider, so it names that mux input as the reference pin: counted from the root instead, the flow read -520.8 ps at
-# WC where sign-off reads -199.7 ps at SS (scan_in[102] into engine 4, top-eco-2 trial). Under the functional
-# constraints' hold exception the flow had never timed these paths for hold (top-signoff-7). Returns the number of ports.
+# own latency where its generated clock is defined, at the clock mux inputs of its two engines, taking the earlier of
+# them. The flow's phases start at the divider, so it names that mux input as the reference pin. Counted from the root
+# instead, the flow read -520.8 ps at WC where sign-off read -199.7 ps at SS (scan_in[102] into engine 4, top-eco-2
+# trial); counted from each engine's own mux input, it left engine 3's scan inputs 35.5 ps short under sign-off at SS,
+# whose launch came from engine 2's earlier mux input (top-signoff-9). Under the functional constraints' hold exception
+# the flow had never timed these paths for hold (top-signoff-7). Returns the number of ports.
 proc ::top_constraints::scan_port_budgets {} {
   set budget 2000
   set engines [llength [get_ports fab_rd_valid*]]
@@ -122,8 +124,7 @@ proc ::top_constraints::scan_port_budgets {} {
       if {$engine < 0} {
         error "scan ports: shift_clk_$phase reaches no register of the top"
       }
-      set mux_input [get_pins u_clock_control/engine\[$engine\].u_clock_mux/u_cell/B1]
-      set outside [list -clock shift_clk_$phase -reference_pin $mux_input]
+      set outside [list -clock shift_clk_$phase -reference_pin [::top_constraints::earliest_mux_input $phase $engines]]
     }
     set inputs [lmap bit $group {get_ports scan_in\[$bit\]}]
     set outputs [lmap bit $group {get_ports scan_out\[$bit\]}]
@@ -134,6 +135,31 @@ proc ::top_constraints::scan_port_budgets {} {
     puts "Scan ports: [llength $group] on shift_clk_$phase, counted from [get_full_name [lindex $outside 3]]"
   }
   return $bits
+}
+
+# Of a phase's engine clock mux inputs, the one that the phase reaches first: the least of its arrivals (the mean of
+# early and late) summed over the corners
+proc ::top_constraints::earliest_mux_input {phase engines} {
+  set best ""
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    if {($engine / 2) % 4 != $phase} {
+      continue
+    }
+    set pin [get_pins u_clock_control/engine\[$engine\].u_clock_mux/u_cell/B1]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals shift_clk_$phase]} {
+      error "scan ports: shift_clk_$phase does not reach [get_full_name $pin]"
+    }
+    set time [tcl::mathop::+ {*}[dict values [dict get $arrivals shift_clk_$phase]]]
+    if {$best eq "" || $time < $best_time} {
+      set best $pin
+      set best_time $time
+    }
+  }
+  if {$best eq ""} {
+    error "scan ports: no engine clock mux on shift_clk_$phase"
+  }
+  return $best
 }
 
 # The clock muxes and clock gates, each the one cell of its wrapper, stay as they are through a timing repair; their
