@@ -752,6 +752,12 @@ that covers each row, and says where neither exists yet.
        so it now reads the scan ports with neither first and with the budgets
        at its second read. That sequence was run in a probe on top-eco-2's
        global-route database (engine 4's scan inputs at +77.9 ps on its
-       global-route parasitics, no error), not yet in a tree stage. Open
-       until sign-off of top-eco-2's layout.
-     - top-signoff-7, top-eco-2
+       global-route parasitics, no error), not yet in a tree stage. Sign-off
+       of top-eco-2's layout: shift hold at SS -35.5 ps (11 endpoints, was
+       -199.7 ps and 78), engines 4 and 5 pass; the worst is engine 3's scan
+       inputs, since sign-off launches a phase's inputs from the earlier of
+       its two engines' mux inputs, and the ECO had counted each engine from
+       its own. The constraints now take the earlier one; with sign-off's
+       SPEF the flow then reads -35.5 ps at WC on that path, as sign-off does
+       (a probe). Open until the ECO runs again with it.
+     - top-signoff-7, top-eco-2, top-signoff-9

@@ -492,11 +492,21 @@ measure the figure.
      - top-signoff-8.rst
    * - top-eco-2
      - copy_top
-     - ECO on top-route-7 as top-eco-1, with the scan ports' shift budgets and hold buffers for the last endpoints (5,378 cells); global route (detailed route in progress at this record)
+     - ECO on top-route-7 as top-eco-1, with the scan ports' shift budgets and hold buffers for the last endpoints (5,378 cells), to the final report and GDS; the top's hand-off
      - -342.6 (flow)
      - \-
      - +6.0 WC, -4.3 BC (flow)
      - 0
-     - \-
+     - 0
      - \-
      - top-eco-2.rst
+   * - top-signoff-9
+     - copy_top
+     - sign-off of top-eco-2's layout in both workloads (DRC, routing and LVS in runs of their own)
+     - -342.7
+     - -43,580
+     - -43.8 (shift FF)
+     - 0
+     - see record
+     - \-
+     - top-signoff-9.rst

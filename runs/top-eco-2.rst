@@ -3,9 +3,11 @@ Top ECO 2: the scan ports' hold and the last hold endpoints, on top-route-7
 
 The top's ECO stage (``make copy_top-eco``: ``copy_top-eco-grt``, then
 ``copy_top-eco-route``) run again on top-route-7's final database and SPEF,
-6 threads on CPUs 8 to 13, with the partition's hand-off engine-eco-3. It
-replaces top-eco-1, whose results were kept outside the build folder until
-this run's sign-off.
+6 threads on CPUs 8 to 13, with the partition's hand-off engine-eco-3. Its
+layout is judged in top-signoff-9; top-eco-1's results were kept outside
+the build folder meanwhile. The constraints' later change, which counts a
+phase's scan budgets from the earlier of its engines' mux inputs
+(top-signoff-9), came after this run and is not in it.
 
 Changes against top-eco-1
 -------------------------
@@ -86,3 +88,30 @@ these registers about 120 ps after the port budget's mean register at FF
 (top-signoff-7's worst FF hold path), which narrows the window from both
 sides. In all, 5,378 new cells, 8,565 nets routed again globally (30 s, no
 overflow).
+
+The detailed route
+------------------
+
+From the guides, every signal wire removed, as in top-eco-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 25,634
+     - 4,895
+     - 3,441
+     - 236
+     - 11
+     - 0
+
+2 hours 49 minutes, 37.2 GB at the peak (top-eco-1: 2 hours 40 minutes,
+36.5 GB). The final report and GDS followed in 20 minutes. Layout picture:
+``runs/copy_top_eco_2.png``.

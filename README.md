@@ -13,7 +13,7 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after detailed routing](runs/copy_engine_routed_2.png)
 
-![Top after detailed routing and its ECO](runs/copy_top_eco_1.png)
+![Top after detailed routing and its ECO](runs/copy_top_eco_2.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst). The
 partition is routed to GDS and its ECO is the hand-off (engine-eco-3): under the
@@ -23,20 +23,22 @@ and the gate-level runs, and misses on three items, each listed in
 the partition-level mutant bar (25 of 30 against 26, the five survivors change
 no port from any reachable state) and hold at one scan input at FF (-0.9 ps).
 The top is routed to GDS on a 160 um spine (top-route-7), on a grid sized
-for the partitions' functional current, and its ECO's layout is the top's
-hand-off (top-eco-1): it balances the management tree against the core tree
-in shift mode, copies far leaf buffers and repairs slew and hold, and its
-detailed route ends with no violation. The sign-off command's DRC finds
-nothing in the 684 of its 3,420 windows that it draws, on that layout
-(top-signoff-7) as on top-route-7 (top-signoff-6), and its LVS passes on the
-ECO's layout (top-signoff-7), and so does its routing check: no rule
-violation, open or short (top-signoff-8, 67 minutes on two threads with the
-machine nearly to itself). On the ECO's layout the command misses setup by 351.4 ps at SS on the
-western links, hold by 34.2 ps at FF and by 199.7 ps in shift mode at the top's
-scan inputs, and the drop by 0.56 points; flat timing misses setup by 384.0 ps
-and hold by 5.8 ps at SS and 40.8 ps at FF (top-signoff-7). The open items and
-their figures are in `signoff/pending`. The whole block's 175 chains
-shift clean on the final netlists (top-signoff-7).
+for the partitions' functional current, and the layout of its ECO stage is
+the top's hand-off (top-eco-2): it balances the management tree against the
+core tree in shift mode, copies far leaf buffers, repairs slew and hold with
+the scan ports timed as in shift mode, and routes with no violation. On the
+first run of that stage (top-eco-1), the sign-off command's DRC finds nothing
+in the 684 of its 3,420 windows that it draws (top-signoff-7), its LVS passes
+(top-signoff-7), and so does its routing check: no rule violation, open or
+short (top-signoff-8). On top-eco-2's layout those three checks were still
+running when this was written (top-signoff-9). On that layout the command
+misses setup by 342.7 ps at SS on the western links, hold by 17.2 ps at FF
+and by 43.8 ps in shift mode at FF (35.5 ps at SS, at engine 3's scan
+inputs; 199.7 ps on top-eco-1), and the drop by 0.56 points (top-signoff-9).
+Flat timing on top-eco-1's layout misses setup by 384.0 ps and hold by 5.8 ps
+at SS and 40.8 ps at FF (top-signoff-7). The open items and their figures are
+in `signoff/pending`. The whole block's 175 chains shift clean on
+top-eco-1's netlists (top-signoff-7).
 
 ## Targets and results
 
@@ -45,17 +47,17 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -351.4 ps routed (sign-off command, SS), -384.0 ps flat, both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-7 |
-| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -2.0 ps (func SS), -34.2 ps (func FF) and -199.7 ps (shift SS, the top's scan inputs into a partition), routed (sign-off command); flat -5.8 ps (func SS), -38.2 ps (func FF), -24.0 ps (shift SS) | engine-eco-3, top-signoff-7 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -342.7 ps routed (sign-off command, SS), -384.0 ps flat (top-eco-1's layout), both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-9, top-signoff-7 |
+| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat on top-eco-1's layout -5.8 ps (func SS), -38.2 ps (func FF), -24.0 ps (shift SS) | engine-eco-3, top-signoff-9, top-signoff-7 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
 | Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 195.5 ps SS, 120.4 ps FF, 247.7 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-7 |
-| Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 63.9 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-7 |
+| Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-9 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
 | Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-7 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-7, top-signoff-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-7 |
+| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-9 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20 (bench-4); partition draw 25 of 30 and 18 of 20; 100% of lines and branches | bench-4, mutant-tests-2 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
@@ -68,10 +70,9 @@ lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
 review's open rows (35, 36, 40, 41, 47, 48, 50 to 53, 56). The next runs are:
-the sign-off of top-eco-2, the ECO run again with the shift mode's scan port
-budgets, so that it repairs hold on the top's scan inputs into the partitions
-(row 56), and with buffers of its own for the hold endpoints that the repair
-leaves; the same budgets in the tree stage; the top from its tree stage with the partitions' clock pins balanced
+the ECO again with each phase's scan budgets counted from the earlier of its
+engines' mux inputs, as sign-off counts them (row 56), and with a slew repair
+that reads the routed wires (row 47); the top from its tree stage with the partitions' clock pins balanced
 at a measured step (a trial on top-route-7's placement brought them within
 10.9 ps, and hold after the tree to -54.3 ps with 2,873 buffers) and the
 management tree balanced on the corrected shift view; a relay register with
@@ -91,10 +92,14 @@ repaired database after its global route, `copy_top-eco-route` routes it in
 detail and writes the final report and GDS) balances the management tree
 against the core tree in shift mode, copies the leaf buffers of far register
 clock pins, and repairs slew and hold; its layout is the top's hand-off
-(top-eco-1), and its detailed route ends clean. Since top-eco-1 the stage
+(top-eco-2), and its detailed route ends clean. Since top-eco-1 the stage
 also times the scan ports with the shift mode's budgets and puts buffers of
 its own in front of the hold endpoints that the repair leaves (top-eco-2:
-hold at BC -4.3 ps in the flow's view at global route, against -22.6 ps).
+hold at BC -4.3 ps in the flow's view at global route, against -22.6 ps). The
+tree stage now gives the scan ports the same budgets at its second reading of
+the constraints; no tree stage has run with it yet. The committed constraints
+also count a phase's scan budgets from the earlier of its engines' mux
+inputs, which came after top-eco-2 (top-signoff-9).
 
 ## Building and testing
 
