@@ -96,3 +96,19 @@ Shift workload
 .. code-block:: text
 
    PASS  lock, power (186.78 mW), ir (VDD 0.643%, VSS 0.821%, limit 1.8%)
+
+DRC, scan chains and scan shift
+-------------------------------
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3978 s
+           note: the deck ran on 684 of the die's 3420 windows; --seed draws others
+           note: 997303 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The project's own chain checks on top-eco-2's layout (``make
+copy_top-scan-chains copy_top-scan-shift``, CPU 14): no phase-group crossing
+without a lockup latch, no chain ending on a synchronizer's first stage,
+chains of 425 to 435 flops (2.4%), the map ``runs/copy_top.chains.txt``
+unchanged; 870 shifts on 175 chains over both final netlists, 76,720 bits
+compared, 0 mismatches, 0 unknown (compile 50 s, simulation 1,216 s).

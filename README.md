@@ -30,15 +30,16 @@ the scan ports timed as in shift mode, and routes with no violation. On the
 first run of that stage (top-eco-1), the sign-off command's DRC finds nothing
 in the 684 of its 3,420 windows that it draws (top-signoff-7), its LVS passes
 (top-signoff-7), and so does its routing check: no rule violation, open or
-short (top-signoff-8). On top-eco-2's layout those three checks were still
-running when this was written (top-signoff-9). On that layout the command
+short (top-signoff-8). On top-eco-2's layout DRC passes too, in the same
+684 windows (top-signoff-9); its LVS and routing check were still running
+when this was written. On that layout the command
 misses setup by 342.7 ps at SS on the western links, hold by 17.2 ps at FF
 and by 43.8 ps in shift mode at FF (35.5 ps at SS, at engine 3's scan
 inputs; 199.7 ps on top-eco-1), and the drop by 0.56 points (top-signoff-9).
 Flat timing on top-eco-1's layout misses setup by 384.0 ps and hold by 5.8 ps
 at SS and 40.8 ps at FF (top-signoff-7). The open items and their figures are
 in `signoff/pending`. The whole block's 175 chains shift clean on
-top-eco-1's netlists (top-signoff-7).
+top-eco-2's netlists (top-signoff-9).
 
 ## Targets and results
 
@@ -54,8 +55,8 @@ has a typical-only view, so every figure through it is an estimate.
 | Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-9 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-7 |
-| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-7, top-signoff-4 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-9 |
+| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-9, top-signoff-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
 | Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-9 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
