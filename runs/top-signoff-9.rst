@@ -97,11 +97,12 @@ Shift workload
 
    PASS  lock, power (186.78 mW), ir (VDD 0.643%, VSS 0.821%, limit 1.8%)
 
-DRC, scan chains and scan shift
--------------------------------
+DRC, LVS, scan chains and scan shift
+------------------------------------
 
 .. code-block:: text
 
+   PASS  lvs          7 of 7 items passed, 986 s   (-j 1 on CPU 8, beside the routing check)
    PASS  drc          3 of 3 items passed, 3978 s
            note: the deck ran on 684 of the die's 3420 windows; --seed draws others
            note: 997303 markers lie in 17 rules that stock blocks break too, and are not judged
