@@ -113,3 +113,39 @@ without a lockup latch, no chain ending on a synchronizer's first stage,
 chains of 425 to 435 flops (2.4%), the map ``runs/copy_top.chains.txt``
 unchanged; 870 shifts on 175 chains over both final netlists, 76,720 bits
 compared, 0 mismatches, 0 unknown (compile 50 s, simulation 1,216 s).
+
+Own checks
+----------
+
+On top-eco-2's and engine-eco-3's final netlists and SPEF (``make flat-timing
+hierarchy-skew clock-slew CHECKS_WORK=build/checks9``, CPUs 0 to 3, four
+threads; ``make`` stopped after the failing flat timing, and the other two
+were run with ``-k``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-signoff-7 (top-eco-1)
+     - top-signoff-9 (top-eco-2)
+   * - flat setup, func SS / FF
+     - -384.0 / +56.9 ps
+     - -375.4 / +59.9 ps
+   * - flat hold, func SS / FF
+     - -5.8 / -38.2 ps
+     - -7.9 / -19.1 ps
+   * - flat setup, shift SS / FF
+     - +26.7 / +402.8 ps
+     - +27.2 / +403.3 ps
+   * - flat hold, shift SS / FF
+     - -24.0 / -40.8 ps
+     - -22.9 / -43.8 ps
+   * - hierarchy skew, func SS / FF
+     - 195.5 / 120.4 ps
+     - 194.8 / 115.5 ps
+   * - hierarchy skew, shift SS / FF
+     - 247.7 / 158.7 ps
+     - 247.8 / 159.0 ps
+   * - skew within a partition, SS / FF
+     - 45.3 / 49.4 ps
+     - 45.3 / 49.4 ps

@@ -36,8 +36,8 @@ running when this was written. On that layout the command
 misses setup by 342.7 ps at SS on the western links, hold by 17.2 ps at FF
 and by 43.8 ps in shift mode at FF (35.5 ps at SS, at engine 3's scan
 inputs; 199.7 ps on top-eco-1), and the drop by 0.56 points (top-signoff-9).
-Flat timing on top-eco-1's layout misses setup by 384.0 ps and hold by 5.8 ps
-at SS and 40.8 ps at FF (top-signoff-7). The open items and their figures are
+Flat timing on top-eco-2's layout misses setup by 375.4 ps and hold by 7.9 ps
+at SS and 43.8 ps at FF (top-signoff-9). The open items and their figures are
 in `signoff/pending`. The whole block's 175 chains shift clean on
 top-eco-2's netlists (top-signoff-9).
 
@@ -48,10 +48,10 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -342.7 ps routed (sign-off command, SS), -384.0 ps flat (top-eco-1's layout), both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-9, top-signoff-7 |
-| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat on top-eco-1's layout -5.8 ps (func SS), -38.2 ps (func FF), -24.0 ps (shift SS) | engine-eco-3, top-signoff-9, top-signoff-7 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-9 |
+| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-eco-3, top-signoff-9 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9997 (workload) | bench-4 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 195.5 ps SS, 120.4 ps FF, 247.7 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-7 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-9 |
 | Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-9 |
 | SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
