@@ -149,3 +149,11 @@ were run with ``-k``):
    * - skew within a partition, SS / FF
      - 45.3 / 49.4 ps
      - 45.3 / 49.4 ps
+   * - clock slew at every clock tree pin, the top (the partition)
+     - 183.3 to 190.1 ps (116.9 ps)
+     - 188.4 to 193.8 ps (116.9 ps)
+
+The clock slew script passes only because the SDC sets no clock slew limit;
+the command's own clock slew check, at register clock pins, is in the
+functional run above. Idle power was not run on this layout (its figure
+stands for top-route-7, top-signoff-5).
