@@ -502,11 +502,11 @@ measure the figure.
      - top-eco-2.rst
    * - top-signoff-9
      - copy_top
-     - sign-off of top-eco-2's layout in both workloads (DRC, routing and LVS in runs of their own)
+     - sign-off of top-eco-2's layout in both workloads, DRC, LVS and routing (each passes), scan chains and scan shift, own checks
      - -342.7
      - -43,580
      - -43.8 (shift FF)
      - 0
-     - see record
+     - 0 (deck)
      - \-
      - top-signoff-9.rst

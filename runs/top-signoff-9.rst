@@ -8,8 +8,7 @@ by ``signoff run`` in both workloads, in the same three runs as top-signoff-7:
   the project-level checks (levels, goals, record), routing, LVS and DRC,
   ``-j 6`` on CPUs 0 to 5 (46 minutes).
 - DRC in a run of its own, ``-j 8`` on CPUs 6 to 13; then the routing check
-  (``-j 2``) and LVS (``-j 1``), in runs of their own (results below, where
-  they had ended when this record was written).
+  (``-j 2``) and LVS (``-j 1``), in runs of their own (below).
 - Shift workload: lock, power and drop, ``-j 1`` on CPU 14.
 
 Functional workload
@@ -102,10 +101,16 @@ DRC, LVS, scan chains and scan shift
 
 .. code-block:: text
 
+   PASS  routing      6 of 6 items passed, 4867 s  (-j 2 on CPUs 6 and 7)
    PASS  lvs          7 of 7 items passed, 986 s   (-j 1 on CPU 8, beside the routing check)
    PASS  drc          3 of 3 items passed, 3978 s
            note: the deck ran on 684 of the die's 3420 windows; --seed draws others
            note: 997303 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The routing check finds 0 rule violations, 0 opens of 77,314 signal nets,
+0 shorts, nothing outside the die and no net above M7: 3,028,286 um of signal
+wire, 806,889 vias. It ran after DRC, with LVS and the own checks beside it,
+and took 81 minutes (67 on top-eco-1's layout, top-signoff-8).
 
 The project's own chain checks on top-eco-2's layout (``make
 copy_top-scan-chains copy_top-scan-shift``, CPU 14): no phase-group crossing

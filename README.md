@@ -31,8 +31,7 @@ first run of that stage (top-eco-1), the sign-off command's DRC finds nothing
 in the 684 of its 3,420 windows that it draws (top-signoff-7), its LVS passes
 (top-signoff-7), and so does its routing check: no rule violation, open or
 short (top-signoff-8). On top-eco-2's layout DRC passes too, in the same
-684 windows, and so does LVS (top-signoff-9); its routing check was still
-running when this was written. On that layout the command
+684 windows, and so do LVS and the routing check (top-signoff-9). On that layout the command
 misses setup by 342.7 ps at SS on the western links, hold by 17.2 ps at FF
 and by 43.8 ps in shift mode at FF (35.5 ps at SS, at engine 3's scan
 inputs; 199.7 ps on top-eco-1), and the drop by 0.56 points (top-signoff-9).
