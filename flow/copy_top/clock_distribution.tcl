@@ -17,6 +17,8 @@ namespace eval ::clock_distribution {
   variable spacing 100.0
   variable tap_nets {}
   variable tap_heads {}
+  variable blocks {}
+  variable core_box {}
 }
 
 proc ::clock_distribution::buffer {name input x y} {
@@ -40,9 +42,45 @@ proc ::clock_distribution::chain {prefix input from_x from_y to_x to_y count} {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set count [expr {max($count, int(ceil($length / $spacing)))}]
   set net $input
+  set stage 0
+  foreach point [::clock_distribution::path_points $from_x $from_y $to_x $to_y $count 0.0 y 1] {
+    incr stage
+    set net [::clock_distribution::buffer ${prefix}_$stage $net {*}$point]
+  }
+  return $net
+}
+
+# DETOURS
+# The taps and the arms run different lengths of wire from the centre, and balancing them with delay cells alone
+# holds at one corner only: a wire's delay changes little between the corners and a cell's nearly halves. With the
+# taps balanced at SS by buffers, a register of the east column's lowest tap (518 um of wire) was clocked 190 ps after
+# one on the neighbouring tap (388 um and two delay buffers) at FF, against 80 ps before it at SS (top-route-9, first
+# run, placement parasitics). So every tap chain, and every arm, runs the same length of wire as the longest one: odd
+# buffers of a shorter chain step aside, across the chain's direction where there is room, and the wire goes out to
+# them and back. The points stay off the partitions and inside the core.
+proc ::clock_distribution::free {x y} {
+  variable blocks
+  variable core_box
+  lassign $core_box x0 y0 x1 y1
+  if {$x < $x0 + 2 || $x > $x1 - 2 || $y < $y0 + 2 || $y > $y1 - 2} {
+    return 0
+  }
+  foreach box $blocks {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 - 3 && $x < $bx1 + 3 && $y > $by0 - 3 && $y < $by1 + 3} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Points of a chain of count buffers along an L (first along x), the odd ones before the last moved by swing along axis
+proc ::clock_distribution::path_points {from_x from_y to_x to_y count swing axis sign} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set leg [expr {abs($to_x - $from_x)}]
+  set points {}
   for {set stage 1} {$stage <= $count} {incr stage} {
-    set along [expr {$length * $stage / $count}]
-    set leg [expr {abs($to_x - $from_x)}]
+    set along [expr {$length * $stage / double($count)}]
     if {$along <= $leg} {
       set x [expr {$from_x + ($to_x >= $from_x ? $along : -$along)}]
       set y $from_y
@@ -50,9 +88,80 @@ proc ::clock_distribution::chain {prefix input from_x from_y to_x to_y count} {
       set x $to_x
       set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $leg)}]
     }
-    set net [::clock_distribution::buffer ${prefix}_$stage $net $x $y]
+    if {$stage % 2 == 1 && $stage < $count} {
+      if {$axis eq "x"} {
+        set x [expr {$x + $sign * $swing}]
+      } else {
+        set y [expr {$y + $sign * $swing}]
+      }
+    }
+    lappend points [list $x $y]
   }
-  return $net
+  return $points
+}
+
+proc ::clock_distribution::path_length {from_x from_y points} {
+  set total 0.0
+  foreach point $points {
+    lassign $point x y
+    set total [expr {$total + abs($x - $from_x) + abs($y - $from_y)}]
+    set from_x $x
+    set from_y $y
+  }
+  return $total
+}
+
+# A chain from the net's driver to the end point whose wire runs target um in all, as near as the room allows.
+# Returns the chain's last net and the length that it runs.
+proc ::clock_distribution::detour_chain {prefix input from_x from_y to_x to_y count target} {
+  set best ""
+  set best_length -1.0
+  foreach axis {y x} {
+    foreach sign {1 -1} {
+      # The largest swing whose points are all free, found downwards in steps of 2 um from the one that the length
+      # asks for; the length grows with the swing across the chain's direction.
+      set low 0.0
+      set high 600.0
+      for {set step 0} {$step < 40} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        set length [::clock_distribution::path_length $from_x $from_y \
+          [::clock_distribution::path_points $from_x $from_y $to_x $to_y $count $middle $axis $sign]]
+        if {$length < $target} {
+          set low $middle
+        } else {
+          set high $middle
+        }
+      }
+      for {set swing $high} {$swing >= 0} {set swing [expr {$swing - 2.0}]} {
+        set points [::clock_distribution::path_points $from_x $from_y $to_x $to_y $count $swing $axis $sign]
+        set fits 1
+        foreach point [lrange $points 0 end-1] {
+          if {![::clock_distribution::free {*}$point]} {
+            set fits 0
+            break
+          }
+        }
+        if {$fits} {
+          break
+        }
+      }
+      if {$swing < 0} {
+        set points [::clock_distribution::path_points $from_x $from_y $to_x $to_y $count 0.0 $axis $sign]
+      }
+      set length [::clock_distribution::path_length $from_x $from_y $points]
+      if {$length > $best_length + 0.5 && $length <= $target * 1.02 + 1} {
+        set best $points
+        set best_length $length
+      }
+    }
+  }
+  set net $input
+  set stage 0
+  foreach point $best {
+    incr stage
+    set net [::clock_distribution::buffer ${prefix}_$stage $net {*}$point]
+  }
+  return [list $net $best_length]
 }
 
 proc ::clock_distribution::location {iterm} {
@@ -71,11 +180,16 @@ namespace eval ::clock_distribution {
   set spine_bottom [$core yMin]
   set spine_top [$core yMax]
   set column_edges {}
+  set blocks {}
+  set core_box [list [expr {double([$core xMin]) / $micron}] [expr {double([$core yMin]) / $micron}] \
+    [expr {double([$core xMax]) / $micron}] [expr {double([$core yMax]) / $micron}]]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
+    lappend blocks [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+      [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
     lappend column_edges [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]
     if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
       set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
@@ -127,10 +241,12 @@ namespace eval ::clock_distribution {
   }
   set arm_buffers [expr {max(1, int(ceil($arm_length / $spacing)))}]
   dict for {x iterms} $arms {
-    set net [::clock_distribution::chain clock_arm_$x $centre $centre_x $centre_y $x $centre_y $arm_buffers]
+    lassign [::clock_distribution::detour_chain clock_arm_$x $centre $centre_x $centre_y $x $centre_y $arm_buffers \
+      $arm_length] net length
     foreach iterm $iterms {
       $iterm connect $net
     }
+    puts [format "Clock distribution: arm to x %d runs %.1f um of %.1f" $x $length $arm_length]
   }
   puts [format "Clock distribution: trunk from (%.1f, %.1f) to the spine's centre (%.1f, %.1f), %d arms of %d buffers" \
     $pin_x $spine_top $centre_x $centre_y [dict size $arms] $arm_buffers]
@@ -143,6 +259,18 @@ namespace eval ::clock_distribution {
   $mux_inst setLocation [expr {int(($centre_x + 2) * $micron)}] [expr {int(($centre_y + 2) * $micron)}]
   $core_mux connect $centre
   set core_net [[$mux_inst findITerm Y] getNet]
+  # The mux is an AO22x2, too weak for the taps' first buffers and the delay chains that the balancing puts in front
+  # of them: behind it, its net took 32.6 fF and 261.7 ps of edge at SS (top-route-8, third run, after the tree stage).
+  # A buffer beside the mux drives the taps instead.
+  set mux_loads [lmap iterm [$core_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  foreach iterm $mux_loads {
+    $iterm disconnect
+  }
+  set root_net [::clock_distribution::buffer clock_core_root $core_net [expr {$centre_x + 4}] [expr {$centre_y + 2}]]
+  foreach iterm $mux_loads {
+    $iterm connect $root_net
+  }
+  set core_net $root_net
   set columns {}
   foreach iterm [$core_net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
@@ -184,13 +312,19 @@ namespace eval ::clock_distribution {
     foreach iterm $iterms {
       $iterm disconnect
     }
-    set net [::clock_distribution::chain clock_tap_$tap $core_net $centre_x $centre_y $x $y $tap_buffers]
+    # Each tap starts with a buffer beside the root, so that the root drives short wires only: the root's own net
+    # with the taps' first buffers 100 um out took copies of the root on the mux's net, and the mux's edge stayed at
+    # 150.8 ps at SS (top-route-9, first run).
+    set head [::clock_distribution::buffer clock_tap_${tap}_0 $core_net [expr {$centre_x + 6}] [expr {$centre_y + 2}]]
+    lassign [::clock_distribution::detour_chain clock_tap_$tap $head $centre_x $centre_y $x $y $tap_buffers \
+      $tap_length] net length
     foreach iterm $iterms {
       $iterm connect $net
     }
     lappend tap_nets [$net getName]
-    lappend tap_heads clock_tap_${tap}_1
-    puts [format "Clock distribution: core tap %s at (%.1f, %.1f) um, %d loads" $tap $x $y [llength $iterms]]
+    lappend tap_heads clock_tap_${tap}_0
+    puts [format "Clock distribution: core tap %s at (%.1f, %.1f) um, %d loads, %.1f um of wire of %.1f" $tap $x $y \
+      [llength $iterms] $length $tap_length]
   }
 
   # SHIFT CLOCK NETS
@@ -226,6 +360,27 @@ namespace eval ::clock_distribution {
   }
   if {$marked == 0} {
     error "clock distribution: no divider outputs found"
+  }
+
+  # PARTITION CLOCK PINS
+  # Each partition's mux, its root gate and the gate's net to the partition's clock pin lie outside the tree builder's
+  # nets, so nothing marked that net as a clock net and the slew pass never saw it: the root gates stayed ICGx1 and the
+  # partitions' clock pins took 180 ps of edge at SS (top-route-8, third run). The nets from the mux to the pin are
+  # marked here.
+  set pin_nets 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_clock_control/engine\[\d+\]\.u_(clock_mux|root_gate)/u_cell$} $name]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setSigType CLOCK
+          incr pin_nets
+        }
+      }
+    }
+  }
+  if {$pin_nets == 0} {
+    error "clock distribution: no partition clock muxes or root gates found"
   }
 
   # TREE BUILDER'S NETS

@@ -184,11 +184,35 @@ proc ::top_cts::register_latencies {clock} {
 # the target at the slow corner gets a chain of at most limit buffers in front of the cell's pin. The first round's
 # step is the nominal one; the second round's is the delay that the branch's first chain gave, kept in the variable
 # that first names. Returns the number of branches delayed and of buffers inserted.
+# A branch that lies below another branch delayed in the same round is left to the next round, since the chain above
+# it moves it too: delayed both at once, nested leaves came up to 270 ps late (1,278 ps against a median of 1,009 ps
+# at SS, top-route-8, third run).
+proc ::top_cts::upstream_cells {cell} {
+  set found {}
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    lappend found [string map {\\ {}} [$inst getName]]
+  }
+  return $found
+}
 proc ::top_cts::delay_round {branches latencies target round first_name nominal limit} {
   upvar 1 $first_name first
   variable slow_corner
   set early 0
   set inserted_now 0
+  set chosen {}
   foreach branch $branches {
     lassign $branch cell pin registers
     set mean [::top_cts::mean_of $latencies $registers $slow_corner]
@@ -196,21 +220,44 @@ proc ::top_cts::delay_round {branches latencies target round first_name nominal 
       continue
     }
     set step $nominal
-    if {$round == 2 && [dict exists $first $cell]} {
+    if {$round >= 2 && [dict exists $first $cell]} {
       lassign [dict get $first $cell] before count
       set step [expr {max(5e-12, ($mean - $before) / $count)}]
     }
-    set count [expr {min($limit, int(($target - $mean) / $step + 0.5))}]
+    # The first round puts in seven tenths of the gap at the nominal delay, so that no branch overshoots: a chain's
+    # first buffer also takes the wire that reached the branch, and leaves that took six buffers at once came up to
+    # 100 ps after the rest, where nothing brings them back (top-route-9, third run).
+    set share [expr {$round == 1 ? 0.7 : 1.0}]
+    set count [expr {min($limit, int($share * ($target - $mean) / $step + 0.5))}]
     if {$count < 1} {
       continue
     }
-    if {$round == 1} {
+    dict set chosen $cell [list $pin $mean $count]
+  }
+  set nested 0
+  dict for {cell entry} $chosen {
+    lassign $entry pin mean count
+    set above 0
+    foreach upper [::top_cts::upstream_cells $cell] {
+      if {[dict exists $chosen $upper]} {
+        set above 1
+        break
+      }
+    }
+    if {$above} {
+      incr nested
+      continue
+    }
+    if {![dict exists $first $cell]} {
       dict set first $cell [list $mean $count]
     }
     ::top_cts::delay_chain [get_full_name [get_nets -of_objects [get_pins $cell/$pin]]] $cell/$pin $count \
       {*}[::top_cts::cell_location $cell]
     incr early
     incr inserted_now $count
+  }
+  if {$nested} {
+    puts "Clock tree: $nested branches below a branch delayed in the same round wait for the next round"
   }
   estimate_parasitics -placement
   return [list $early $inserted_now]
@@ -322,8 +369,13 @@ puts [format "Clock tree: gated registers' mean %.1f ps, ungated registers' mean
 # leaf buffers' registers came up to 60 ps before the rest (81 registers on 12 leaves below 790 ps, against a median of
 # 813 ps, on the tree stage's trial of top-route-5's placement), which set most of the tree's spread of 150 ps. Each
 # leaf buffer of the core and management trees whose registers' mean comes more than half a buffer before its
-# tree's median at the slow corner gets a chain of delay buffers in front of its input, in two rounds as for the
-# gates. A leaf whose registers come late is left as it is.
+# tree's target at the slow corner gets a chain of delay buffers in front of its input, in up to four rounds: the
+# first with seven tenths of the gap at the nominal delay, the later ones with the delay measured at that leaf, and a
+# leaf below another leaf delayed in the same round waits for the next. A leaf whose registers come late is left as it is, so the target is
+# the registers' ninth decile, not their median: against the median, the far leaves of the east column's lowest tap
+# stayed up to 100 ps after the rest (1,042.2 to 1,148.1 ps at SS), and hold repair at FF took 11,085 buffers, most of
+# them between the partitions' outputs and the link stages and along the link stages' scan chains (top-route-9, second
+# run).
 proc ::top_cts::leaf_groups {clock} {
   set latencies [::top_cts::register_latencies $clock]
   set groups {}
@@ -347,21 +399,25 @@ proc ::top_cts::leaf_groups {clock} {
   }
   return [list $latencies $groups]
 }
-proc ::top_cts::median_of {latencies corner} {
+proc ::top_cts::fraction_of {latencies corner fraction} {
   set values [lsort -real [lmap {name corners} $latencies {
     expr {[string match u_engine_* $name] || ![dict exists $corners $corner] ? [continue] : [dict get $corners $corner]}
   }]]
-  return [lindex $values [expr {[llength $values] / 2}]]
+  return [lindex $values [expr {min([llength $values] - 1, int([llength $values] * $fraction))}]]
 }
 foreach clock {core_clk mgmt_clk} {
   set first {}
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     lassign [::top_cts::leaf_groups $clock] latencies groups
-    set median [::top_cts::median_of $latencies $slow_corner]
-    lassign [::top_cts::delay_round [lmap {leaf registers} $groups {list $leaf A $registers}] $latencies $median \
+    # The target stays the first round's: taken again each round, a median rose with the leaves that the round
+    # before had delayed, from 899.1 to 923.1 ps in three rounds, and the rounds never closed (top-route-9, first run).
+    if {$round == 1} {
+      set target [::top_cts::fraction_of $latencies $slow_corner 0.9]
+    }
+    lassign [::top_cts::delay_round [lmap {leaf registers} $groups {list $leaf A $registers}] $latencies $target \
       $round first $buffer_delay 6] early inserted_now
-    puts [format "Clock tree: %s leaves round %d, %d of %d leaves early against the registers' median %.1f ps, %d delay buffers (%s)" \
-      $clock $round $early [dict size $groups] [expr {1e12 * $median}] $inserted_now $slow_corner]
+    puts [format "Clock tree: %s leaves round %d, %d of %d leaves early against the registers' ninth decile %.1f ps, %d delay buffers (%s)" \
+      $clock $round $early [dict size $groups] [expr {1e12 * $target}] $inserted_now $slow_corner]
     if {!$inserted_now} {
       break
     }
