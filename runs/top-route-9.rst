@@ -98,11 +98,11 @@ Findings:
 - The first run's root gates and clock pins: in top-route-8's third run the
   partitions' clock pins took 180 ps of edge at SS behind ICGx1 root gates,
   since no pass saw those nets. Marked as clock nets, the gates were sized
-  up (the third run's engine 2 gate is an ICGx5, 25.6 ps at its pin at
-  FF, placement parasitics).
+  up (engine 2's root gate is an ICGx5 in the third run).
 - The buffer behind the core mux did not hold alone in the first run: the
   slew pass split it, and its copies hung on the mux's net again (150.8 ps
-  of edge at the mux at SS, placement parasitics, one corner). From the
+  of edge at the mux at SS in a probe with the platform's default clock
+  wire resistance, see below). From the
   second run each tap starts beside the root, and the mux drives the root
   alone.
 - The leaves' rounds chased their target in the first run (a median taken
@@ -113,8 +113,9 @@ Findings:
   the tap delays scale alike between the corners; the cost is insertion,
   1,069 ps at WC against 930 ps.
 - Hold repair took 10,950 to 11,766 buffers in every run. Before repair, at
-  BC on the second run's balanced tree (placement parasitics, the first
-  run's written constraints), 17,039 endpoints missed hold: 5,596 between the
+  BC on the second run's balanced tree (placement parasitics with the
+  default clock wire resistance, see below; the first run's written
+  constraints), 17,039 endpoints missed hold: 5,596 between the
   partitions' outputs and the link stages' registers, 3,767 along the link
   stages' scan chains (timed under both the core clock and the first shift
   phase), 878 from ``fab_wr_ready`` and 651 from ``fab_rd_data`` into the
@@ -137,11 +138,15 @@ Findings:
   the placement's constraints, which the tree stage reads before its own,
   keep the bound (not yet checked). Sign-off times the ports under one
   mode at a time. Not yet changed.
-- Not resolved: a probe that reads the tree stage's written constraints
-  (``4_cts.sdc``) in a session of its own measured the third run's core
-  registers 170 to 183 ps later than the flow's own figures at both corners,
-  and engine 2's clock pin about 80 ps later; the flow's balance and sign-off's view
-  must be brought to agree before the next detailed route.
+- A probe that read the tree stage's written constraints in a session of
+  its own measured the third run's core registers 170 to 183 ps later than
+  the flow's own figures at both corners. The probe estimated clock wires
+  with the platform's default resistance, where the tree stage sets M5's
+  (``flow/copy_top/pre_cts.tcl``), on which the clock nets route; the flow's
+  figures stand. The same probe setting made the first run's tap-to-tap
+  figure of 190 ps at FF, which led to the detours, and the count of hold
+  misses above (17,039, where the stage's own repair found 12,965 on that
+  tree): both overstate the wires' share.
 
 Not run
 -------

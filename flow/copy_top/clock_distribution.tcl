@@ -55,9 +55,10 @@ proc ::clock_distribution::chain {prefix input from_x from_y to_x to_y count} {
 # holds at one corner only: a wire's delay changes little between the corners and a cell's nearly halves. With the
 # taps balanced at SS by buffers, a register of the east column's lowest tap (518 um of wire) was clocked 190 ps after
 # one on the neighbouring tap (388 um and two delay buffers) at FF, against 80 ps before it at SS (top-route-9, first
-# run, placement parasitics). So every tap chain, and every arm, runs the same length of wire as the longest one: odd
-# buffers of a shorter chain step aside, across the chain's direction where there is room, and the wire goes out to
-# them and back. The points stay off the partitions and inside the core.
+# run, in a probe that took the platform's default clock wire resistance rather than M5's, so the wire's share is
+# overstated). So every tap chain, and every arm, runs the same length of wire as the longest one: odd buffers of a
+# shorter chain step aside, across the chain's direction where there is room, and the wire goes out to them and back.
+# The points stay off the partitions and inside the core.
 proc ::clock_distribution::free {x y} {
   variable blocks
   variable core_box
