@@ -807,10 +807,16 @@ that covers each row, and says where neither exists yet.
        (``flow/copy_top/clock_distribution.tcl``, the tree stage hook). In
        the flow's view at the tree stage the top's core registers span
        942.7 to 1,049.4 ps at WC and the partitions' 925.9 to 955.2 ps, with
-       a mean insertion of 967.7 ps, near the 990 ps before it. Open until a
-       top routes with it.
-     - top-route-8 (tree stage, flow's view); hierarchy skew on a routed
-       top not yet run
+       a mean insertion of 967.7 ps, near the 990 ps before it. Since then
+       the taps and arms run equal wire, the root gates are sized by the
+       slew pass, and the leaves close on a fixed ninth decile: the top's
+       core registers span 1,068.1 to 1,148.1 ps at WC against the
+       partitions' 1,087.0 to 1,102.5 ps (mean insertion 1,087.6 ps), but
+       at BC the top's registers stand 17 to 86 ps after the partitions',
+       and hold repair still takes about 11,000 buffers (top-route-9). Open
+       until a top routes with it.
+     - top-route-8, top-route-9 (tree stage, flow's view); hierarchy skew
+       on a routed top not yet run
    * - A2
      - Engine 0's header valid needs about 1,230 ps where its 640 um of
        repeated wire costs about 375 to 475 ps; a relay halfway still ends
@@ -821,10 +827,13 @@ that covers each row, and says where neither exists yet.
        registered load select, so both ends of the hop are plain flops
        (runs/rtl-freeze.rst). No relay stage was added. The long nets are
        not yet held to M4 to M7: the installed router has no per-net layer
-       range. Open: no top on this RTL has finished a global route yet
-       (top-route-8 stopped in it with GRT-0183).
-     - bench-6 (stall run), top-route-8; the command's setup on a routed top
-       not yet run
+       range. The top's global route on this RTL now finishes with no
+       overflow once the tree's non-default rules are taken off (GRT-0183
+       before). Open: at global route the flow reads setup at WC of
+       -306.6 ps on engine 0's ``fab_wr_valid`` register, through the hold
+       buffers on ``fab_wr_ready`` (top-route-9, second run).
+     - bench-6 (stall run), top-route-8, top-route-9; the command's setup on
+       a routed top not yet run
    * - A3
      - ``fab_wr_data`` from engine 4's east stage misses its 450 ps output
        budget by 92.3 ps through the stage's read multiplexer.

@@ -42,6 +42,11 @@ routes (``flow/copy_top/global_route.tcl``).
      - none
      - 3,233,723 um
      - 15 min 12 s, 5.9 GB
+   * - fourth run
+     - 612
+     - none
+     - 3,237,877 um
+     - 14 min 15 s, 5.9 GB
 
 Every global route on the amended RTL now finishes, with no overflow, after
 the same congestion iterations; the layers are used to 36.0% (M2), 17.8%
@@ -129,9 +134,14 @@ Findings:
   loaded at a time (``test_mode`` held at 0): setup at WC -368.3 ps on
   engine 0's ``fab_wr_valid`` register, hold at BC -39.4 ps. After the
   second run's: setup -306.6 ps on the same register, hold at BC -98.7 ps.
-  The worst setup paths run from ``fab_wr_ready`` through the hold buffers
-  that the tree stage put on it (268 ps of them on engine 5's in the first
-  run) into the output registers' hold multiplexers.
+  After the fourth run's: setup -252.0 ps, hold at BC -91.0 ps, with
+  setup TNS of -341,495 ps at WC. The worst setup paths run from
+  ``fab_wr_ready`` through the hold buffers that the tree stage put on it
+  (268 ps of them on engine 5's in the first run) into the output
+  registers' hold multiplexers, and, in the fourth run, from ``fab_rd_valid``
+  into the read stages' beat gate enables (-252.0 ps on engine 4's), from
+  descriptor dispatch into engine 4's ``desc_data`` (-220.1 ps) and into the
+  header stages' load selects (-208.6 ps on engine 0's).
 - The flow reads setup misses of up to -602 ps on scan inputs at the tree
   stage: its constraints give the scan ports both the shift mode's budgets
   and the functional mode's bound of 3,000 ps at once, most likely since
