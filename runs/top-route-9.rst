@@ -97,6 +97,12 @@ All figures are the flow's own, at the end of the tree stage's balancing
      - 1,068.1 to 1,148.1, mean 1,087.6 (692.1 to 768.1)
      - 1,087.0 to 1,102.5 (681.8 to 690.7)
      - 10,964, -74.5 ps
+   * - fifth
+     - the scan ports' functional bound taken off at the tree stage's
+       second reading of the constraints
+     - as the fourth
+     - as the fourth
+     - 11,054, -74.5 ps
 
 Findings:
 
@@ -144,10 +150,13 @@ Findings:
   header stages' load selects (-208.6 ps on engine 0's).
 - The flow reads setup misses of up to -602 ps on scan inputs at the tree
   stage: its constraints give the scan ports both the shift mode's budgets
-  and the functional mode's bound of 3,000 ps at once, most likely since
-  the placement's constraints, which the tree stage reads before its own,
-  keep the bound (not yet checked). Sign-off times the ports under one
-  mode at a time. Not yet changed.
+  and the functional mode's bound of 3,000 ps at once, since the
+  placement's constraints, which the tree stage reads before its own,
+  keep the bound. Sign-off times the ports under one mode at a time. The
+  fifth run takes the bound off (``flow/copy_top/flow_constraints.tcl``):
+  its repair starts from -284.6 ps on engine 1's read beat gate enable
+  instead, and ends at -209.0 ps on engine 4's (against -517.3 ps on the
+  scan inputs in the fourth run).
 - A probe that read the tree stage's written constraints in a session of
   its own measured the third run's core registers 170 to 183 ps later than
   the flow's own figures at both corners. The probe estimated clock wires

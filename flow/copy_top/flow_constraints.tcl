@@ -58,6 +58,13 @@ proc ::top_constraints::read {{scan_ports bound}} {
   set ::clock_tree_built 1
   set ::flow_scan_port_budgets [expr {$scan_ports ne "bound"}]
   uplevel #0 {read_sdc $::env(COPY_TOP_SDC)}
+  # The tree stage starts from the placement's constraints, which bound the scan ports, and a second reading adds to
+  # them: with the shift budgets on top of the bound, the flow read setup misses of up to -602 ps at scan inputs that
+  # sign-off, one mode at a time, never sees, and repaired them (top-route-9). Without the bound the exceptions go.
+  if {$scan_ports ne "bound"} {
+    unset_path_exceptions -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_ports scan_out*]
+  }
   set test_period [get_property [get_clocks test_clk] period]
   foreach phase {0 1 2 3} {
     set clock [get_clocks -quiet shift_clk_$phase]
