@@ -542,7 +542,7 @@ measure the figure.
      - top-route-8.rst
    * - top-route-9
      - copy_top
-     - four tree stages on top-route-8's placement (equal-wire taps, leaf rounds on a fixed ninth decile) and four global routes without the tree's non-default rules, each with no overflow
+     - five tree stages on top-route-8's placement (equal-wire taps, leaf rounds on a fixed ninth decile, the scan ports' functional bound off) and four global routes without the tree's non-default rules, each with no overflow
      - -252.0 (fourth run, global route, flow's view, WC)
      - -341,495.2 (fourth run, global route, flow's view, WC)
      - -91.0 (fourth run, global route, flow's view, BC)

@@ -167,6 +167,20 @@ Findings:
   misses above (17,039, where the stage's own repair found 12,965 on that
   tree): both overstate the wires' share.
 
+Next
+----
+
+- The read stages' beat registers load behind a clock gate whose enable
+  comes from ``fab_rd_valid`` at the port, so the port's 400 ps budget also
+  carries the gate's enable check against the gated tree: -252.0 ps at WC
+  at global route (fourth run). The same change as the write and header
+  stages' (a register loaded without the gate) is the candidate; it touches
+  the engine's read input register, whose reload the partition's mutant 8
+  concerns (design review row 41), so it goes with its bench cases.
+- Hold between the partitions' outputs and the link stages: the balance is
+  set at WC, where the partitions' registers meet the top's, and at BC the
+  top's registers stand 17 to 86 ps after them.
+
 Not run
 -------
 
