@@ -474,7 +474,10 @@ it. The credit pulse leaves a flop in the stage and lands on the engine's
 credit input flop.
 
 - Read link: a single register. ``fab_rd_ready`` is low only while the engine
-  is in reset, because ring space is reserved at issue.
+  is in reset, because ring space is reserved at issue. The beat register
+  loads every cycle and the engine reads it only with ``rd_valid``: behind a
+  clock gate its enable would come from ``fab_rd_valid``, and the port's
+  budget would also carry the gate's check against its early clock.
 - Write link: ``WRITE_CREDITS`` = 4, a four-entry FIFO in the stage and an
   output register that drives the ``fab_wr_`` pins. A beat moves from the
   FIFO's head to the output register when the register is empty or the port
@@ -558,7 +561,8 @@ Clocking and scan
   same mux onto ``shift_clk_0``.
 - Clock gates are used throughout, through ``clock_gate`` (ASAP7 ``ICGx*``, with
   ``SE`` on ``scan_en``), for register groups of 32 bits or more that share an
-  enable.
+  enable, except where the enable would come from a port (the read link's beat
+  register and the output registers of the write and header links).
 
 .. list-table::
    :header-rows: 1

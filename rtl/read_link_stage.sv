@@ -25,7 +25,6 @@ module read_link_stage (
 );
 
   logic accept;
-  logic beat_clock;
 
   assign accept = fab_rd_valid & fab_rd_ready;
 
@@ -44,15 +43,11 @@ module read_link_stage (
   end
 
   // BEAT REGISTER
-
-  clock_gate u_beat_gate (
-    .clock       (clock),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clock (beat_clock)
-  );
-
-  always_ff @(posedge beat_clock) begin
+  // Loads every cycle. Behind a clock gate its enable would come straight from
+  // fab_rd_valid, and the gate's check against its early clock missed the
+  // port budget by 252 ps (top-route-9). The engine reads the beat only with
+  // rd_valid.
+  always_ff @(posedge clock) begin
     rd_data <= fab_rd_data;
     rd_be <= fab_rd_be;
     rd_tag <= fab_rd_tag;

@@ -76,3 +76,10 @@ Changes after the freeze:
        design review rows 48, 51, A2 and A3). A beat now reaches the
        ``fab_wr_`` pins two cycles after the engine sends it, one more than
        before; the credit loop stays at four cycles
+   * - Read link stage: the beat register loads every cycle, without its
+       clock gate, whose enable came from ``fab_rd_valid``
+     - top setup at WC -252.0 ps at global route on engine 4's read beat
+       gate enable, the port's 400 ps budget carrying the gate's check
+       against its early clock (top-route-9, fourth run). The engine reads
+       the beat only with ``rd_valid``, so its pins see the same beats; the
+       latency is unchanged
