@@ -1,6 +1,6 @@
 # Clock slew and hold repair on the routed partition, timed with its extracted parasitics at both corners. Existing
-# cells keep their places; only the nets of new cells are routed again, and the result goes to the final report as a
-# filled database.
+# cells keep their places and new ones go into the gaps; every net is then routed again in detail from its global
+# route (EVERY NET ROUTED AGAIN below), and the result goes to the final report as a filled database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set ::clock_tree_built 1
@@ -120,56 +120,6 @@ foreach inst [$block getInsts] {
 foreach net $rewired_clock_nets {
   dict set changed [$net getName] $net
 }
-# An existing cell whose pin joined a changed net keeps the routed wires of its neighbours around that pin, and one
-# such scan flop's SE pin then had no access point left (DRT-1231, engine-route-3's ECO). The nets of every cell
-# within a micron of such a cell lose their wires too.
-set reach $micron
-set bin [expr {5 * $micron}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-  }
-}
-set crowded {}
-dict for {name net} $changed {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $old_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      dict set crowded [$inst getName] $inst
-    }
-  }
-}
-set neighbours 0
-dict for {name inst} $crowded {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $bins "$bx,$by"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-            dict set changed [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "ECO: [dict size $crowded] existing cells on changed nets, $neighbours nets of their neighbours rerouted"
 set rewired 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -179,6 +129,23 @@ dict for {name net} $changed {
 }
 puts "ECO: [llength $new_cells] new cells, [dict size $changed] nets of new or changed cells, $rewired wires removed"
 global_route -end_incremental -allow_congestion
+
+# EVERY NET ROUTED AGAIN
+# The router takes the pin access of the changed design afresh, and a pin of an untouched cell whose kept wires reach
+# it where that access no longer allows then stops the route (DRT-1231). On engine-route-3's ECO it stopped so four
+# times, each run after the pins before had lost their nets' wires: the SE pins of out_pi[87] and pending_sector_end in
+# the source realigner, of destination_job[168] in the destination realigner, and then, with every scan enable net
+# routed afresh, the SI pin of write_data[190] in the completion ingress. No new cell stood within 2 um of the first.
+# So every signal net loses its wires and keeps its global route, and the detailed route starts from the guides: the
+# cells stay where they are.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: every signal net's wires removed ($cleared nets), routed again from the global route"
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
