@@ -69,6 +69,9 @@ place-image:
 # then gets the final report and GDS. Register clock pins whose slew passes ECO_CLOCK_SLEW ps at either corner get a
 # copy of their leaf buffer nearer to them; sign-off allows 60 at TT.
 ECO_CLOCK_SLEW = 55
+# After the route and its extraction, cells on paths within VT_SWAP_MARGIN ps of a setup miss at SS take their SLVT
+# twins, which changes no wire (vt_swap.tcl), and the final report extracts again.
+VT_SWAP_MARGIN = 10
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
@@ -77,6 +80,9 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/copy_engine/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/copy_engine/vt_swap.tcl RUN_LOG_NAME_STEM=6_2_vt_swap \
+	  VT_SWAP_MARGIN=$(VT_SWAP_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
