@@ -459,16 +459,18 @@ that covers each row, and says where neither exists yet.
        102 changes only tag 22, which is never allocated, and 105 drops a
        reset that the unit's own path replaces within two cycles.
      - low
-     - Open. A check inside the engine cannot stand in the bench: the bench
-       must not reach inside the design, and the mutants check runs on a
-       flattened copy. The ``errors`` run now also catches control mutants 96
-       (a guard failure in sector 1025) and 104 (an aborted burst right after
-       a descriptor whose last destination beat has the same low address
-       bits): 18 of 20 in the control draw. The main draw stays at 25 of 30;
-       the command proves none of the five equivalent, and no proof of our
-       own was run.
-     - ``errors``, mutant-tests-2 (``signoff run --only
-       lock,design,bench,mutants`` before and after the change)
+     - Open, and stands: no test can catch them. The ``errors`` run catches
+       control mutants 96 and 104 (mutant-tests-2). The five survivors were
+       then taken through core, management and both resets stepped over a
+       descriptor's life, fabric errors at any byte, failed PI checks, ready
+       stalls, both PI sizes, every operation, back-to-back descriptors,
+       split and reordered completions and the deepest read backlog. With
+       the block built twice, once with the command's mutated partition, no
+       port differed in any of 17 runs, and probes in every engine never met
+       a survivor's condition (mutant-tests-3). The main draw stays at 25 of
+       30 against the bar of 26. No proof of our own was run.
+     - ``errors``, mutant-tests-2, mutant-tests-3 (``signoff run --only
+       lock,design,bench,mutants``; paired and probed scratch builds)
    * - 42
      - The top's hold repair after the tree chased misses that no sign-off
        corner has. With both corners in one session, a generated clock takes
@@ -696,10 +698,12 @@ that covers each row, and says where neither exists yet.
        with a 6 ps margin (engine-eco-3), 3.9 ps with 10 ps (engine-eco-4),
        where the capture clock's leaf takes 60.6 ps with 19 loads.
      - medium
-     - Open. The flow's SPEF and the one sign-off extracts at FF hold the
-       same values, and the flow annotates every driver but the tree's dummy
-       loads; the cause is not found. The hand-off stays engine-eco-3.
-     - engine-eco-4
+     - Closed on the rebuilt partition, cause not found. On engine-route-3
+       the ECO at a 6 ps margin leaves hold at +5.2 ps at FF, +8.7 ps at TT
+       and +11.2 ps at SS under sign-off, on a read data input, and no scan
+       input among the worst (engine-eco-5). Why the flow's view and
+       sign-off's disagreed on engine-eco-3's scan input was not found.
+     - engine-eco-4, engine-eco-5
    * - 54
      - The top's tree brings the partitions' clock pins to 630.2 to 672.2 ps
        (WC), 42 ps apart, where top-route-6's were 8 ps apart, and the core
@@ -788,10 +792,13 @@ that covers each row, and says where neither exists yet.
        one scan flop's SE pin, with no access point (DRT-1231), in two tries,
        the second with a free site beside every new cell.
      - medium
-     - Open. The ECO now also reroutes the nets of every cell within a micron
-       of an existing cell whose pin joined a changed net; not yet run. The
-       partition's hand-off stays engine-eco-3.
-     - engine-route-3
+     - Closed. Rerouting the neighbours' nets did not help, and neither did
+       rerouting each failing pin's net: the router then stopped on the next
+       such pin (the SE pins of three flops, then an SI pin). The ECO now
+       removes every signal net's wires after its repair and routes them
+       again from their global route, with the cells where they stand: one
+       attempt, clean, 1 h in all (engine-eco-5).
+     - engine-route-3, engine-eco-5
    * - A1
      - Taps balanced at the partitions' clock muxes leave each engine's
        boundary flops later than the top's stage flops by the mux, the root
@@ -831,7 +838,11 @@ that covers each row, and says where neither exists yet.
        overflow once the tree's non-default rules are taken off (GRT-0183
        before). Open: at global route the flow reads setup at WC of
        -306.6 ps on engine 0's ``fab_wr_valid`` register, through the hold
-       buffers on ``fab_wr_ready`` (top-route-9, second run).
+       buffers on ``fab_wr_ready`` (top-route-9, second run), and -252.0 ps
+       on a read stage's beat gate enable from ``fab_rd_valid`` (fourth
+       run). The read stages' beat registers now load every cycle without
+       that gate (runs/rtl-freeze.rst); the bench passes on it (mutants_r1
+       in engine-eco-5).
      - bench-6 (stall run), top-route-8, top-route-9; the command's setup on
        a routed top not yet run
    * - A3

@@ -542,10 +542,10 @@ measure the figure.
      - top-route-8.rst
    * - top-route-9
      - copy_top
-     - five tree stages on top-route-8's placement (equal-wire taps, leaf rounds on a fixed ninth decile, the scan ports' functional bound off) and four global routes without the tree's non-default rules, each with no overflow
-     - -252.0 (fourth run, global route, flow's view, WC)
-     - -341,495.2 (fourth run, global route, flow's view, WC)
-     - -91.0 (fourth run, global route, flow's view, BC)
+     - five tree stages on top-route-8's placement (equal-wire taps, leaf rounds on a fixed ninth decile, the scan ports' functional bound off), a sixth from synthesis with the read stages' gate removed, and five global routes without the tree's non-default rules, each with no overflow
+     - -332.0 (sixth run, global route, flow's view, WC)
+     - -303,827.3 (sixth run, global route, flow's view, WC)
+     - -97.8 (sixth run, global route, flow's view, BC)
      - 0
      - \-
      - \-

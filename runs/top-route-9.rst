@@ -2,9 +2,10 @@ Top route 9: global route on the amended RTL, and the core clock balanced at bot
 ===========================================================================================
 
 Trials of the top's tree stage and global route on the amended RTL
-(runs/rtl-freeze.rst), all from top-route-8's third run's placement (the
-write stages in their own regions) and engine-route-3's views as written
-from its routed layout. Seven threads on CPUs 8 to 14 for the global
+(runs/rtl-freeze.rst), the first five from top-route-8's third run's
+placement (the write stages in their own regions), the sixth from synthesis
+on the RTL with the read stages' gate removed, all on engine-route-3's views
+as written from its routed layout. Seven threads on CPUs 8 to 14 for the global
 routes; two threads on two CPUs for the tree stages, beside the partition's
 ECO on CPUs 0 to 7. Nothing here is routed in detail or signed off: the
 top's hand-off stays top-eco-2.
@@ -47,6 +48,11 @@ routes (``flow/copy_top/global_route.tcl``).
      - none
      - 3,237,877 um
      - 14 min 15 s, 5.9 GB
+   * - sixth run
+     - 564
+     - none
+     - 3,240,385 um
+     - 22 min 31 s on 2 threads, 5.9 GB
 
 Every global route on the amended RTL now finishes, with no overflow, after
 the same congestion iterations; the layers are used to 36.0% (M2), 17.8%
@@ -103,6 +109,12 @@ All figures are the flow's own, at the end of the tree stage's balancing
      - as the fourth
      - as the fourth
      - 11,054, -74.5 ps
+   * - sixth
+     - the read stages' beat registers without their clock gate (RTL), all
+       stages again from synthesis
+     - 952.5 to 1,320.9, mean 976.2 (624.4 to 866.0)
+     - 964.0 to 976.8 (618.9 to 625.8)
+     - 12,644, -83.4 ps
 
 Findings:
 
@@ -147,7 +159,14 @@ Findings:
   registers' hold multiplexers, and, in the fourth run, from ``fab_rd_valid``
   into the read stages' beat gate enables (-252.0 ps on engine 4's), from
   descriptor dispatch into engine 4's ``desc_data`` (-220.1 ps) and into the
-  header stages' load selects (-208.6 ps on engine 0's).
+  header stages' load selects (-208.6 ps on engine 0's). After the sixth
+  run's (the read stages without their gate): setup -332.0 ps at WC on
+  engine 1's ``fab_rd_ready`` register, whose input joins the engine's
+  ``rd_ready`` pin and the reset control's engine resets, then the reset
+  control's ``engine_reset_hold`` registers (-309.8 ps) and the write ports
+  (-274.3 ps); hold at BC -97.8 ps; setup TNS -303,827 ps. The read beat
+  gate class is gone. The sixth run's tree stage also left one group of the
+  top's registers at up to 1,320.9 ps at WC, not yet traced.
 - The flow reads setup misses of up to -602 ps on scan inputs at the tree
   stage: its constraints give the scan ports both the shift mode's budgets
   and the functional mode's bound of 3,000 ps at once, since the
@@ -170,13 +189,9 @@ Findings:
 Next
 ----
 
-- The read stages' beat registers load behind a clock gate whose enable
-  comes from ``fab_rd_valid`` at the port, so the port's 400 ps budget also
-  carries the gate's enable check against the gated tree: -252.0 ps at WC
-  at global route (fourth run). The same change as the write and header
-  stages' (a register loaded without the gate) is the candidate; it touches
-  the engine's read input register, whose reload the partition's mutant 8
-  concerns (design review row 41), so it goes with its bench cases.
+- The read stages' ready and the reset control's engine reset registers,
+  which join engine pins and central reset logic across the spine
+  (sixth run), and the write ports' paths through hold buffers.
 - Hold between the partitions' outputs and the link stages: the balance is
   set at WC, where the partitions' registers meet the top's, and at BC the
   top's registers stand 17 to 86 ps after them.

@@ -11,25 +11,28 @@ strips or remaps 8-byte (CRC-16) or 16-byte (CRC-64) protection information at
 one 32-byte beat a cycle, and writes the result on its own write link. ASAP7,
 core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
-![Partition after detailed routing](runs/copy_engine_routed_2.png)
+![Partition after its ECO](runs/copy_engine_eco_5.png)
 
 ![Top after detailed routing and its ECO](runs/copy_top_eco_2.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with one
-change made since at the freeze amendments: the write and header link stages
-now load their entries through gates opened from registers alone, and drive
-the `fab_wr_` and `fab_hdr_` pins from output registers, so a write beat
-reaches its pins one cycle later than before. The bench passes on it with
-0.9996 beats a cycle (bench-6). **The top's hand-off layout (top-eco-2) is of
-the RTL before that change**; a top on the current RTL has reached only its
-tree stage (top-route-8), and its global route has not yet finished.
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with two
+changes made since, both at the long links: the write and header link stages
+load their entries through gates opened from registers alone and drive the
+`fab_wr_` and `fab_hdr_` pins from output registers, so a write beat reaches
+its pins one cycle later than before, and the read link stage's beat register
+loads every cycle without a clock gate. The bench passes on it with 0.9996
+beats a cycle (bench-6, engine-eco-5). **The top's hand-off layout (top-eco-2)
+is of the RTL before these changes**; tops on the current RTL reach global
+route with no overflow but are not yet routed in detail (top-route-9).
 
-The partition is routed to GDS and its ECO is the hand-off (engine-eco-3): under the
-sign-off command it meets setup and clock slew and passes equivalence, LVS, DRC
-and the gate-level runs, and misses on three items, each listed in
-`signoff/pending`: the static drop at its staging macros (0.69% against 0.6%),
-the partition-level mutant bar (25 of 30 against 26, the five survivors change
-no port from any reachable state) and hold at one scan input at FF (-0.9 ps).
+The partition is routed to GDS and its ECO is the hand-off (engine-eco-5).
+Under the sign-off command it passes every check on its layout (DRC, LVS,
+equivalence, gate-level runs, routing, clock slew and port skew, hold at every
+corner, setup at +19.2 ps after the ECO's threshold swap, static drop at
+0.36%), and misses only the partition-level mutant bar (25 of 30 against 26;
+the five survivors reach no port from any state that legal inputs reach,
+mutant-tests-3).
+
 The top is routed to GDS on a 160 um spine (top-route-7), on a grid sized
 for the partitions' functional current, and the layout of its ECO stage is
 the top's hand-off (top-eco-2): it balances the management tree against the
@@ -55,19 +58,19 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +4.6 ps routed (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage | engine-eco-3, top-signoff-9 |
-| Hold at SS and FF, both modes | partition -0.9 ps at one scan input at FF (sign-off command); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-eco-3, top-signoff-9 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +19.2 ps routed, after the ECO's threshold swap (sign-off command; -7.1 ps on 12 endpoints before it); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage; top on the current RTL -252.0 ps at global route (flow's view, WC) | engine-eco-5, top-signoff-9, top-route-9 |
+| Hold at SS and FF, both modes | partition +11.2 ps (SS) and +5.2 ps (FF), both modes (sign-off command, engine-eco-5); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-eco-5, top-signoff-9 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9996 (workload, current RTL) | bench-6 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 45.3 ps SS, 49.3 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top (own script) | engine-eco-3, top-signoff-9 |
-| Clock slew 60 ps at clock pins | partition 38.9 ps at TT (sign-off command, register clock pins); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-3, top-signoff-9 |
-| SLVT at most 25% of cells | partition 18.6% (routed), top about 10% after placement | engine-eco-3, top-place-1 |
-| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start, 57.1% routed | engine-eco-3 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 52.9 ps SS, 50.1 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top of the earlier RTL (own script) | engine-eco-5, top-signoff-9 |
+| Clock slew 60 ps at clock pins | partition 46.7 ps at TT (sign-off command, register clock pins); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-5, top-signoff-9 |
+| SLVT at most 25% of cells | partition 19.0% (routed, after the threshold swap), top about 10% after placement | engine-eco-5, top-place-1 |
+| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start | engine-eco-5 |
 | Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-9 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-9, top-signoff-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.657% VDD, 0.686% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-3, top-signoff-9 |
+| Static IR drop at 1.25 times power | partition 0.355% VDD, 0.359% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-5, top-signoff-9 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
-| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 25 of 30 and 18 of 20; 100% of lines and branches (current RTL) | bench-6 |
+| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 25 of 30 and 18 of 20, the five survivors reaching no port (mutant-tests-3); 100% of lines and branches | bench-6, mutant-tests-3 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
 The block has six engines, not eight: the placed partition holds 56,053
@@ -77,29 +80,32 @@ with six engines (top-place-2), and the spine is 160 um tall, the plan's first
 lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 47, 48, 50 to 53, 56 to 58, A1 to A3).
+review's open rows (35, 36, 40, 41, 47, 48, 50 to 52, 56, 57, A1 to A3).
 Since top-signoff-9:
 
 - The partition was rebuilt with M5 and M6 straps at 2.7 um, a clock path
   transition limit of 72 ps in both modes' constraints, and a clock net slew
-  pass in the tree stage (engine-route-3). It routes clean in 1 h 26 min.
-  Its ECO stops in detailed routing on one pin without an access point
-  (DRT-1231, design review row 58), so the partition's hand-off stays
-  engine-eco-3, and engine-route-3's layout was judged as routed: its static
-  drop passes at 0.36% on both rails (0.69% on engine-eco-3), and hold
-  misses by 5.2 ps at FF before the ECO.
-- The top's core clock now runs through a trunk, arms and taps of our own,
-  balanced at the registers (design review row A1). At the tree stage the
-  top's core registers span 942.7 to 1,049.4 ps at WC (top-route-8).
-- Each write stage now has a placement region level with its own pins,
-  where its output registers stand: setup after placement reads -62.7 ps
-  (top-route-8).
-- The top's global route on the current RTL stops after its congestion
-  iterations (GRT-0183, twice, top-route-8).
-- The next runs: the top's tree stage (a few of its registers still come
-  late) and global route, its detailed route and ECO; the partition's ECO
-  with the neighbours of each changed cell rerouted; and the long links'
-  layers (row A2).
+  pass in the tree stage (engine-route-3). Its ECO now routes every net
+  again from its global route, since the router stopped on kept wires at
+  pins without an access point (DRT-1231, design review row 58, closed), and
+  ends with a threshold swap on the extracted layout (engine-eco-5).
+- The top's core clock runs through a trunk, arms and taps of our own, each
+  tap and arm on the same length of wire, balanced at the registers (design
+  review row A1). At the tree stage the top's core registers span 1,068.1
+  to 1,148.1 ps at WC against the partitions' 1,087.0 to 1,102.5 ps
+  (top-route-9).
+- The top's global route on the current RTL finishes with no overflow once
+  the tree's non-default rules are taken off (GRT-0183 before, top-route-8
+  and top-route-9).
+- Setup at the top's global route misses by 252.0 ps at WC (flow's view) on
+  the read stages' beat gate enables, now gone from the RTL, and on the
+  write ports' paths through hold buffers. Hold repair takes about 11,000
+  buffers, mostly between the partitions' outputs and the link stages,
+  where the top's registers stand up to 86 ps after the partitions' at BC.
+- The next runs: a top on the current RTL through its tree stage and global
+  route, judged there, then its detailed route and ECO on the partition's
+  new views; the partition's sign-off after its threshold swap; and the
+  long links' layers (row A2).
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
