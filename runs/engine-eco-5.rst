@@ -46,6 +46,13 @@ ECO (``flow/copy_engine/eco.tcl``).
 Sign-off
 --------
 
+The bench on the current RTL, with the read link stages' beat registers
+now loading without their gate (runs/rtl-freeze.rst), ran first: ``signoff
+run signoff/copy_engine.toml --only lock,design,bench,mutants -j 7 --out
+build/signoff/mutants_r1`` passes the bench's 15 items with 0.9996 beats a
+cycle, and the mutants stay at 25 of 30 with the same five survivors.
+
+
 ``signoff run signoff/copy_engine.toml -j 9 --out
 build/signoff/copy_engine_e5`` and ``signoff run
 signoff/copy_engine_shift.toml -j 5 --out
@@ -122,5 +129,53 @@ slvt-share utilization``):
    PASS starting utilization: 47.9% (9865 um2 at synthesis), allowed 45 to 51%
 
 The views (``make -f flow/Makefile views``, one corner a session) are
-written from the swapped layout. The partition's whole sign-off on both
-workloads, on the swapped layout, is in the section below.
+written from the swapped layout.
+
+Sign-off of the hand-off
+------------------------
+
+``signoff run signoff/copy_engine.toml -j 8 --out
+build/signoff/copy_engine_e6`` and ``signoff run
+signoff/copy_engine_shift.toml -j 5 --out
+build/signoff/copy_engine_shift_e6`` on the swapped layout, the partition's
+hand-off:
+
+.. code-block:: text
+
+   PASS  slack    setup/func/SS 0.019236 ns; hold/func/FF 0.005211 ns
+   PASS  clocks   port_skew/func/SS/core_clk 0.031461 ns (at most 0.04444); slew/func/TT 46.73 ps (at most 60)
+   PASS  ir       drop/VDD 0.35471 %; drop/VSS 0.35857 % (at most 0.6)
+   PASS  drc      deck ran 258 rules
+   SIGNOFF OPEN copy_engine (not signed off): 27 passed; open: mutants, record
+   SIGNOFF OPEN copy_engine-shift (not signed off): 27 passed; open: mutants, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload
+     - Shift workload
+   * - Setup at SS, TT, FF (func)
+     - +19.2, +120.0, +178.4 ps
+     - as workload
+   * - Hold at SS, TT, FF (both modes)
+     - +11.2, +8.7, +5.2 ps
+     - as workload
+   * - Mean clock arrival at SS, TT, FF
+     - 298.6, 224.9, 183.9 ps
+     - \-
+   * - Power at TT
+     - 75.57 mW
+     - 26.3 mW
+   * - Static drop, VDD and VSS
+     - 0.355%, 0.359%
+     - 0.075%, 0.078%
+   * - Cells, utilization of the core
+     - 62,326, 56.6%
+     - \-
+
+Only the mutant bar (25 of 30 against 26, mutant-tests-3) and the record,
+which needs a passing run, stay open. The top's tree stage now balances
+against the partition's mean clock arrival from this run (299 and 184 ps,
+``flow/copy_top/config.mk``); top-route-9 ran with engine-route-2's 339 and
+209 ps.

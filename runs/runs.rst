@@ -550,3 +550,23 @@ measure the figure.
      - \-
      - \-
      - top-route-9.rst
+   * - mutant-tests-3
+     - copy_engine
+     - the partition draw's five survivors through resets, errors, stalls and the deepest backlog on a paired build; none reaches a port, the bench unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant-tests-3.rst
+   * - engine-eco-5
+     - copy_engine
+     - engine-route-3's ECO with every net routed again and a threshold swap; sign-off on both workloads open only on the mutant bar
+     - +19.2 (sign-off command)
+     - 0
+     - +5.2 (FF, sign-off command)
+     - \-
+     - 0
+     - 11,549.3
+     - engine-eco-5.rst

@@ -26,12 +26,13 @@ is of the RTL before these changes**; tops on the current RTL reach global
 route with no overflow but are not yet routed in detail (top-route-9).
 
 The partition is routed to GDS and its ECO is the hand-off (engine-eco-5).
-Under the sign-off command it passes every check on its layout (DRC, LVS,
-equivalence, gate-level runs, routing, clock slew and port skew, hold at every
-corner, setup at +19.2 ps after the ECO's threshold swap, static drop at
-0.36%), and misses only the partition-level mutant bar (25 of 30 against 26;
-the five survivors reach no port from any state that legal inputs reach,
-mutant-tests-3).
+Under the sign-off command, in both workloads, it passes every check but
+two (27 pass): DRC, LVS, equivalence, gate-level runs, routing, clock slew
+and port skew, hold at every corner, setup at +19.2 ps after the ECO's
+threshold swap, and static drop at 0.36%. It misses the partition-level
+mutant bar (25 of 30 against 26; the five survivors reach no port from any
+state that legal inputs reach, mutant-tests-3), and so has no passing run
+to record.
 
 The top is routed to GDS on a 160 um spine (top-route-7), on a grid sized
 for the partitions' functional current, and the layout of its ECO stage is
