@@ -29,8 +29,8 @@ partitions, from 338.9 to 345.8 um east of the die's west edge (top-route-4).
    * - ``core_clk``
      - 1.125 GHz
      - 832.6 / 653.0 / 554.5 ps at the top's registers (top-signoff-9),
-       314.4 / 236.8 / 193.8 ps from a partition's ``clk`` pin to its own
-       registers (engine-eco-3)
+       298.6 / 224.9 / 183.9 ps from a partition's ``clk`` pin to its own
+       registers (engine-eco-5)
      - fabric links and engines. Must run during ``core_rst_n``.
    * - ``mgmt_clk``
      - 250 MHz
@@ -281,11 +281,11 @@ current flows in VDD and in VSS.
      - 267 mA
      - 334 mA
    * - Functional, one partition
-     - 76.5 mW
-     - 109 mA
-     - 137 mA
+     - 75.6 mW
+     - 108 mA
+     - 135 mA
    * - Staggered shift, one partition
-     - 26.5 mW
+     - 26.3 mW
      - 38 mA
      - 47 mA
    * - Idle, clocks running, standard cells of the whole block
@@ -293,8 +293,9 @@ current flows in VDD and in VSS.
      - 9 mA
      - 11 mA
 
-The whole block's figures are top-signoff-9's, the partition's
-engine-eco-3's, and the idle figure top-signoff-5's (on top-route-7's layout,
+The whole block's figures are top-signoff-9's (with each partition at
+engine-eco-3's 76.5 and 26.5 mW), the partition's engine-eco-5's, and the idle
+figure top-signoff-5's (on top-route-7's layout,
 2.3% of the functional workload's lower bound, against a limit of 15%).
 
 IR drop split
@@ -317,17 +318,18 @@ run.
      - Top (limit 1.8%)
      - Sum (budget 2.4%)
    * - Functional
-     - 0.657% / 0.686%
+     - 0.355% / 0.359%
      - 1.85% / 2.36%
-     - 2.51% / 3.05%
+     - 2.21% / 2.72%
    * - Staggered shift
-     - 0.173% / 0.181%
+     - 0.075% / 0.078%
      - 0.643% / 0.821%
-     - 0.82% / 1.00%
+     - 0.72% / 0.90%
 
-The partition's figures are engine-eco-3's and the top's top-signoff-9's. The
+The partition's figures are engine-eco-5's and the top's top-signoff-9's. The
 sum takes both worst points as if they coincided, which they need not, so it
-is an upper bound. The functional drop misses at both levels.
+is an upper bound. The functional drop passes in the partition and misses at
+the top, and its sum misses on VSS.
 
 Timing views and estimates
 --------------------------
@@ -337,8 +339,8 @@ clock to output, 50 ps setup and hold) at every corner. It takes a 10%
 derate, and every figure that passes through it is an estimate: the
 partition's timing at SS and FF on paths to and from the macros, its
 Liberty views at those corners, and the power and drop of both levels. In the
-functional workload the macros' power is the typical view's own (42.6 mW for
-a partition's eight, engine-eco-3), above the specification's 2.0 mW a macro.
+functional workload the macros' power is the typical view's own (42.5 mW for
+a partition's eight, engine-eco-5), above the specification's 2.0 mW a macro.
 In the shift workload each macro counts 0.2 mW.
 
 The top's timing in its own sign-off reads each partition through its
@@ -416,16 +418,17 @@ misses below stand as open items with their figures.
        scan inputs, -43.8 ps shift FF. Flat -7.9 ps func SS, -43.8 ps shift
        FF.
      - top-signoff-9
-   * - Partition hold
-     - -0.9 ps at FF at one scan input
-     - engine-eco-3
+   * - Partition mutants
+     - 25 of 30 caught against a bar of 26; the five survivors reach no port
+       in legal use. Every other check of the partition passes in both
+       workloads.
+     - mutant-tests-3, engine-eco-5
    * - Static drop
-     - top 1.85% VDD and 2.36% VSS against 1.8%, partition 0.657% and 0.686%
-       against 0.6%
-     - top-signoff-9, engine-eco-3
+     - top 1.85% VDD and 2.36% VSS against 1.8%
+     - top-signoff-9
    * - Skew across the hierarchy
      - 194.8 ps at func SS, 247.8 ps at shift SS, against 100 ps. Within a
-       partition 45.3 ps.
+       partition 52.9 ps (engine-eco-5).
      - top-signoff-9
    * - Port skew and clock slew at the top
      - port skew 93.0 ps at SS against 44.4 ps, clock slew 64.0 ps at TT
