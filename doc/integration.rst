@@ -204,7 +204,8 @@ with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode.
 4. Shift every chain for the longest chain's length. Each scan port is
    launched and captured on its own phase group's shift clock.
 5. To leave shift mode, stop ``test_clk``, lower ``scan_en`` and
-   ``test_mode``, and start the functional clocks again.
+   ``test_mode``, and start the functional clocks again. Then assert both
+   resets for at least their minimum length before functional use.
 
 .. list-table::
    :header-rows: 1
@@ -437,9 +438,6 @@ misses below stand as open items with their figures.
    * - Data slew at the top
      - 92 pins over 320 ps at SS, worst 466.9 ps
      - top-signoff-9
-   * - Partition mutants
-     - 25 of 30 caught against 26
-     - mutant-tests-2
 
 Idle power (top-signoff-5), DRC, LVS and the routing check (top-signoff-9)
 pass. DRC ran in 684 of the die's 3,420 windows.

@@ -425,8 +425,8 @@ tag (detail = sector index). The specification, section Errors, gives the
 destination bytes written for each.
 
 A read of ``STATUS_POP`` pops the oldest status. When none waits it returns
-valid = 0, pops nothing and leaves ``STATUS_DETAIL`` unchanged. Read
-``STATUS_DETAIL`` after the pop whose detail is wanted.
+valid = 0 and every other field 0, pops nothing and leaves ``STATUS_DETAIL``
+unchanged. Read ``STATUS_DETAIL`` after the pop whose detail is wanted.
 
 ``STATUS``\ [13:8], [20:16] and [28:24] are synchronized from the core and lag
 it by up to four ``mgmt_clk`` cycles. The lag only ever understates free
@@ -447,7 +447,10 @@ of its first byte and its length.
   a descriptor's last ends on a 512-byte boundary.
 - Tags are per engine (0 to 31). An engine issues a read on a tag only after
   the previous read on that tag has ended at ``fab_rd_``.
-- An engine has at most 32 reads and 8 KB of read data outstanding.
+- An engine has at most 32 reads outstanding, and at most 8 KB of requested
+  read data not yet returned. The lengths of its reads not yet ended can total
+  a little more, because the drain frees a read's beats before its last
+  completion.
 
 Completions
 ~~~~~~~~~~~
@@ -474,7 +477,10 @@ when ``fab_rd_valid[e]`` and ``fab_rd_ready[e]`` are both high.
   takes one beat a cycle on every engine without limit.
 - Full rate needs a round trip of at most 229 ``core_clk`` cycles from a read
   header taken at ``fab_hdr_`` to its first completion beat taken at
-  ``fab_rd_``. A longer round trip lowers throughput and changes nothing else.
+  ``fab_rd_``. The figure assumes that each read's beats follow its first one
+  back to back. When completions of several tags interleave, the cycles over
+  which a read's beats are spread add to the round trip. A longer round trip
+  lowers throughput and changes nothing else.
 
 Write link
 ----------
@@ -485,7 +491,8 @@ Write link
   burst's final beat.
 - No burst crosses a 4 KB destination boundary or exceeds 4,096 bytes.
 - An engine's bursts leave in the order of its write headers on the header
-  port. A burst's beats may come before its header.
+  port. A burst's beats may come before its header, by several bursts while
+  the header port is stalled.
 - An aborted burst keeps its announced beat count. Its beats after the abort
   have ``fab_wr_be`` = 0, and its final beat has ``fab_wr_last``.
 - The switch may hold ``fab_wr_ready`` low at any time, for instance until it
@@ -520,6 +527,10 @@ Resets
 
 - ``core_rst_n`` and ``mgmt_rst_n`` must each stay low for at least 16 ns,
   alone or together. Shorter pulses are outside the specification.
+- Either clock may run below its rated frequency, in any ratio. The cycle
+  counts and the ``STATUS`` lag given here hold at the rated clocks, and each
+  reset must also last at least four ``mgmt_clk`` and eleven ``core_clk``
+  cycles.
 - ``core_clk`` and ``mgmt_clk`` must run during a reset, because every flop is
   reset synchronously.
 - No port takes a transfer while the logic behind it is in reset.
@@ -547,12 +558,12 @@ length.
        Other registers answer.
    * - ``core_rst_n`` rises
      - ``fab_rd_ready`` rises at ``core_clk`` edge 6. Descriptors are
-       dispatched and statuses queued again from edge 15. After about 24
-       ``core_clk`` edges (5 to 6 ``mgmt_clk`` edges, about 21 ns) the
-       withheld register requests are served. Queues are empty and
-       ``reset_seen`` is 1. The other registers, ``CONTROL``, the ``DESC_*``
-       registers, ``STATUS_DETAIL`` and ``post_refused`` among them, keep
-       their values through a core reset.
+       dispatched and statuses queued again from edge 15. The withheld
+       register requests get ``reg_ack`` at ``mgmt_clk`` edge 6 or 7 (about 24
+       ``core_clk`` edges). Queues are empty and ``reset_seen`` is 1. The
+       other registers, ``CONTROL``, the ``DESC_*`` registers,
+       ``STATUS_DETAIL`` and ``post_refused`` among them, keep their values
+       through a core reset.
    * - ``mgmt_rst_n`` falls
      - The register port's reset is asserted after ``mgmt_clk`` edge 2 and its
        registers are reset at edge 3. No ``reg_ack`` follows, and a request in
@@ -560,10 +571,11 @@ length.
        ``core_clk`` edges after the fall. Engines keep running and the fabric
        ports carry on.
    * - ``mgmt_rst_n`` rises
-     - The port answers from ``mgmt_clk`` edge 3, and a request still held is
-       served as a new one. ``DESC_POST``, ``STATUS_POP``, ``STATUS_DETAIL`` and
-       ``STATUS`` are answered after edge 6 (about 24 ns). Registers hold their
-       reset values, queues are empty and ``reset_seen`` is 1.
+     - A request held through the release is served as a new one, with
+       ``reg_ack`` at ``mgmt_clk`` edge 4, or at edge 7 (about 24 ns) for
+       ``DESC_POST``, ``STATUS_POP``, ``STATUS_DETAIL`` and ``STATUS``.
+       Registers hold their reset values, queues are empty and
+       ``reset_seen`` is 1.
 
 With both resets, each release takes effect as above, and the core-side
 registers answer once both have. In the first cycle in which
@@ -635,9 +647,11 @@ Where requests meet
    * - ``DESC_*`` written after ``DESC_POST``
      - the queued descriptor keeps the values at the post.
    * - Which engine runs a descriptor
-     - round robin from the last engine served, first among enabled engines
-       that are not busy and show ``desc_ready``, then among enabled engines
-       with room for one waiting descriptor. The status names the engine.
+     - round robin from the last engine served among enabled engines that are
+       not busy and show ``desc_ready``. Otherwise an enabled busy engine with
+       room for one waiting descriptor takes it, in an order that is free.
+       After a reset of either domain the round robin starts at engine 0. The
+       status names the engine.
    * - ``CONTROL`` clears an engine's enable
      - no further dispatch to it once the new mask has crossed into the core.
        A descriptor already chosen for the engine may still be taken by it up

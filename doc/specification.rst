@@ -240,11 +240,13 @@ Write bursts and headers
   crosses a 4 KB destination boundary, and none is longer than 4,096 bytes.
 - A burst's payload leaves on the engine's own write link in order, ending
   with ``last``. The fabric pairs an engine's headers and bursts in order.
-- The write builder works a burst's header out over several cycles and
-  requests it about 9 to 15 cycles after the burst's first beat, while the
-  payload runs ahead. A burst's first beat waits until the previous burst's
-  header has been taken, so a new descriptor waits for the previous one's last
-  header.
+- The write builder works out one burst's header at a time over several
+  cycles and requests it about 9 to 15 cycles (typical, not a bound) after the
+  burst's first beat, while the payload runs ahead. It holds the start of one
+  more burst, so a burst's first beat waits until the header two bursts before
+  it has been taken by the engine's header link (not at ``fab_hdr_``). A new
+  descriptor's first burst is taken into the header steps only after the
+  previous descriptor's last header.
 - Reads and write headers of one engine leave in one ordered stream, and the
   top keeps each engine's order through the header FIFO and the arbiter.
 
@@ -317,7 +319,8 @@ A sector that fails a check never has its PI written, so a remapped, valid
 tag is never produced for it. The sector's last data beat goes out with
 ``pi_write`` = 0 and the abort, the rest of the descriptor's input is discarded,
 the open burst is closed as above, and the status is code 2, 3 or 4 with the
-sector index k as detail.
+sector index k as detail. The remaining reads are still issued and their data
+discarded, and the status follows the last of them.
 
 Destination bytes written
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +348,10 @@ S + P for the check operations.
 
 Bytes of the closed burst beyond these are sent with ``be`` = 0 and are not
 written.
+
+With both a failed check of sector k and a fabric error with detail E, the
+failed check is reported if E is at least (k+1)L, and the fabric error
+otherwise.
 
 Engine
 ------
@@ -421,10 +428,12 @@ Dispatch
 - The queue's head is copied to the descriptor bus register and leaves the
   queue only when an engine takes it. The four queue entries therefore count
   every descriptor that no engine holds yet.
-- Engines are chosen round robin, starting after the last engine served. The
-  choice goes first to enabled engines with ``desc_ready`` high that are not
-  busy, and only then to any enabled engine with ``desc_ready`` high, which
-  takes the descriptor as its one ahead.
+- Engines are chosen round robin from the last engine served among enabled
+  engines that are not busy and show ``desc_ready``. Otherwise the descriptor
+  goes to an enabled busy engine with room for one waiting descriptor, which
+  takes it as its one ahead, in an order that is free. Such an engine shows
+  ``desc_ready`` only every other cycle, and the choice sees only the engines
+  that show it in the choice cycle. The order changes no data and no rate.
 - An offer is chosen in one cycle, opens the engine's root gate in the next,
   and is shown on ``desc_valid`` for one cycle after that. An offer that meets
   a low ``desc_ready`` lapses and the choice is made again.
@@ -651,9 +660,10 @@ Management reset alone
   already on offer may still be taken by an engine in that time. It runs and
   returns its status as usual, and software reconciles by the status's
   ``id``.
-- Engines keep running. A status produced meanwhile waits in its engine
-  (``sts_valid`` held) until the status FIFO takes transfers again, so only
-  statuses already in the FIFO are lost.
+- Engines keep running. Statuses pushed before the queue's core side clears,
+  about 16 ``core_clk`` edges after the fall, are lost with it. A status
+  produced after that waits in its engine (``sts_valid`` held) until the
+  status FIFO takes transfers again.
 
 Both together
 ~~~~~~~~~~~~~
@@ -982,9 +992,9 @@ chosen with ``+test=NAME``:
        than two, and that order holds per link.
 
 The fabric model in every run checks the interface rules: no read over 512
-bytes or across 4 KB, no more than 8 KB of reads outstanding, no write burst
-across a 4 KB destination boundary, tag reuse only after the last completion,
-and no header or beat changed before it is taken.
+bytes or across 4 KB, no more than 8 KB of requested read data not yet
+returned, no write burst across a 4 KB destination boundary, tag reuse only
+after the last completion, and no header or beat changed before it is taken.
 
 The RTL has no scan chains, since the flow stitches them, so ``shift`` checks
 activity and unknowns but no chain contents. The scan shift simulation through
@@ -994,42 +1004,10 @@ states only, so the four-state reset check is a separate Icarus simulation.
 Results so far
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 35 20
-
-   * - Check
-     - Result
-     - Run
-   * - Bench, all eleven runs, and the reset runs over seeds 1 to 30
-     - pass
-     - bench-3, bench-4
-   * - ``workload``, ``link_beats_per_cycle``
-     - 0.9997 (goal 0.98)
-     - bench-4
-   * - Coverage and mutants at the RTL freeze
-     - 100% of lines and branches; 28 of 30 and 19 of 20 caught
-     - bench-4
-   * - Protocol models
-     - pass, figures below
-     - model-1
-   * - Partition, routed and repaired by its ECO, under the sign-off command
-     - setup +5.9 ps, hold +6.1 ps, skew 44.9 ps, no DRC or router violation,
-       equivalence and gate-level runs pass; open: drop 0.686% at the staging
-       macros, mutants 25 of 30, clock slew 67.4 ps at one register (design
-       review rows 40, 41 and 43)
-     - engine-route-2
-   * - Four-state reset simulation, scan shift simulation through every chain
-     - pass (the whole block's chains on the top's placement only)
-     - scan-sim-1
-   * - Top, clock tree
-     - setup -197.9 ps, hold -156.0 ps after repair (design review rows 36
-       and 42)
-     - top-cts-3
-   * - Top routing, sign-off of the top, IR drop, flat timing
-     - not yet run: the top's global route overflows over the north-west
-       partition (design review row 35)
-     - top-route-2
+The measured results stand against their targets in the README, section
+Targets and results, each with the run that made it. The protocol models'
+figures are under Protocol models below, and the open items with their figures
+in the integration notes, section What is not signed off.
 
 Protocol models
 ---------------

@@ -48,13 +48,13 @@ reason = "a descriptor's reads end with its last source byte, so the step that c
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_control.u_core_reset_sync.stage_1"]
-reason = "core_rst_n is asynchronous; it asserts at once and releases through its two-flop reset synchronizer on core_clk (specification, Resets)"
+reason = "core_rst_n is asynchronous and is sampled as a level by a plain two-flop synchronizer on core_clk, so both its assertion and its release take two to three core_clk edges, and core_clk must run during the reset (specification, Resets)"
 
 [[crossing]]
 scheme = "reset"
 from = ["mgmt_rst_n"]
 to = ["u_reset_control.u_mgmt_reset_sync.stage_1"]
-reason = "mgmt_rst_n is asynchronous; it asserts at once and releases through its two-flop reset synchronizer on mgmt_clk (specification, Resets)"
+reason = "mgmt_rst_n is asynchronous and is sampled as a level by a plain two-flop synchronizer on mgmt_clk, so both its assertion and its release take two to three mgmt_clk edges, and mgmt_clk must run during the reset (specification, Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
