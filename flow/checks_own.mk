@@ -5,6 +5,7 @@ CHECKS_THREADS ?= 2
 CHECKS_MODES ?= func shift
 CHECKS_TIMING_CORNERS ?= slow fast
 CHECKS_SLEW_CORNERS ?= slow typical fast
+CHECKS_SLEW_LEVELS ?= copy_engine copy_top
 
 # The partition's hand-off is its ECO; CHECKS_ENGINE_VARIANT=base reads the routed database before it.
 CHECKS_ENGINE_VARIANT ?= eco
@@ -63,7 +64,7 @@ hierarchy-skew:
 clock-slew:
 	mkdir -p $(CHECKS_WORK)
 	cd $(CHECKS_ROOT) && status=0; for mode in $(CHECKS_MODES); do for corner in $(CHECKS_SLEW_CORNERS); do \
-	  for level in copy_engine copy_top; do \
+	  for level in $(CHECKS_SLEW_LEVELS); do \
 	    if [ $$level = copy_engine ]; then database=$(ENGINE_DATABASE); parasitics=$(ENGINE_PARASITICS); macros=; \
 	    else database=$(TOP_DATABASE); parasitics=$(TOP_PARASITICS); macros=$(CHECKS_ENGINE_VIEWS)/copy_engine_$$corner.lib; fi; \
 	    log=$(CHECKS_WORK)/clock_slew_$${level}_$${mode}_$$corner.log; \

@@ -42,8 +42,12 @@ copy_top-floorplan:
 	$(COPY_TOP_ORFS) floorplan
 copy_top-place:
 	$(COPY_TOP_ORFS) place
+# Each stage's target first runs the one before it in a make of its own, so that the tree stage gets its own cell list
+# whichever target is called: the flow passes DONT_USE_CELLS to every stage that one call builds.
+COPY_TOP_STAGE = $(MAKE) --no-print-directory -f $(COPY_TOP_ROOT)/flow/copy_top.mk
 copy_top-cts: COPY_TOP_DONT_USE = $(COPY_TOP_CTS_DONT_USE)
 copy_top-cts:
+	$(COPY_TOP_STAGE) copy_top-place
 	$(COPY_TOP_ORFS) cts
 # The route allows congestion and stops detailed routing after its sixth iteration (an end iteration of 5 runs
 # iterations 0 to 5), so that a layout and its sign-off always show where it fails within the session. With a global
@@ -60,10 +64,13 @@ COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congesti
   DETAILED_ROUTE_END_ITERATION=5 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
   PRE_GLOBAL_ROUTE_TCL=$(COPY_TOP_ROOT)/flow/copy_top/global_route.tcl
 copy_top-grt:
+	$(COPY_TOP_STAGE) copy_top-cts
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) grt
 copy_top-route:
+	$(COPY_TOP_STAGE) copy_top-grt
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) route
 copy_top-final:
+	$(COPY_TOP_STAGE) copy_top-route
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) finish
 
 # ECO

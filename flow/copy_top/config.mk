@@ -114,7 +114,8 @@ export COPY_TOP_SDC = $(SDC_FILE)
 export ENGINE_CLOCK_LATENCY = WC 299 BC 184
 
 # TIMING REPAIR
-# Hold is repaired at both corners with 6 ps to spare, as in the partition.
+# Hold is repaired at both corners with 6 ps to spare, half the partition's 12 ps. The top's routed hand-off
+# (top-eco-2) still missed hold at FF by 17.2 ps under sign-off (top-signoff-9), where its ECO repairs with 6 ps too.
 export HOLD_SLACK_MARGIN = 6
 
 # FINISH
