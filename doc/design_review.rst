@@ -592,7 +592,8 @@ that covers each row, and says where neither exists yet.
        link between engine 0 and its east stages misses both ways in one
        cycle (its valids by 220.9 to 266.8 ps, the stage's credit back into
        the engine by 46.2 ps, top-signoff-3), so a relay register on the write
-       and header links, with one more credit in the engine and one more
+       and header links, with one more credit in the engine (six write
+       credits, now that a write credit returns from the port) and one more
        entry in each stage, is the fix we see; it changes the partition's
        RTL and the specification's credit counts. The header arbiter's chain
        cannot take the header stages west instead, since each merge takes
@@ -853,8 +854,9 @@ that covers each row, and says where neither exists yet.
        registers loaded from the FIFO's head, held through a multiplexer,
        since behind a gate their enable from the port's ready missed by
        556 ps. The placement hook puts each such register, with its
-       inverter, beside its pin. The write credit returns on the move into
-       the output register, so the loop stays at four cycles. Open: with
+       inverter, beside its pin. The write credit returns when the port
+       takes the beat, so that an engine's count shows its beats still in
+       the block, and the loop is five cycles with five credits. Open: with
        the registers at the pins and the entries where global placement
        left them, setup after placement read -116.6 ps on the registers'
        inputs; with each engine's write stage in a region level with its

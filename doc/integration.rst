@@ -178,7 +178,9 @@ stops the block first:
 2. Pop statuses until ``STATUS`` shows no engine busy, four free queue entries
    and no statuses waiting, on two reads at least four ``mgmt_clk`` cycles
    apart. An engine with a status not yet taken stays busy, so the pops are
-   needed.
+   needed. With no engine busy, every write header and beat of the
+   descriptors run has been taken at ``fab_hdr_`` and ``fab_wr_``, so the reset
+   withdraws none.
 3. Clear ``CONTROL`` if descriptors may still be posted by another agent.
 4. Assert ``core_rst_n`` for at least 16 ns.
 

@@ -293,7 +293,8 @@ Register map
      - RO, W1C
      - 0x00040001
      - [0] ``reset_seen``, W1C. [1] ``post_refused``, W1C. [13:8] engine busy,
-       bit 8+e for engine e. [20:16] descriptor queue free entries. [28:24]
+       bit 8+e for engine e, high until the last write header and beat of the
+       engine's descriptors have been taken at ``fab_hdr_`` and ``fab_wr_``. [20:16] descriptor queue free entries. [28:24]
        statuses waiting.
    * - 0x010
      - ``DESC_SOURCE_LOW``
@@ -644,6 +645,10 @@ Where requests meet
    * - W1C of ``reset_seen`` or ``post_refused`` in the cycle a reset or refusal
        sets it
      - the bit stays set.
+   * - W1C of ``reset_seen`` withheld during a core reset or held through a
+       management reset
+     - served once both queues are rebuilt, and ``reset_seen`` stays set. A
+       W1C presented after that clears it as usual.
    * - ``DESC_*`` written after ``DESC_POST``
      - the queued descriptor keeps the values at the post.
    * - Which engine runs a descriptor

@@ -157,7 +157,10 @@ Both guards cover the S data bytes of a sector only, taken in memory order.
 Status
 ~~~~~~
 
-Every descriptor ends with one status. Code 0 is success with detail 0. Code 1
+Every descriptor ends with one status. It leaves the engine only after
+``fab_wr_`` has taken the descriptor's last write beat and ``fab_hdr_`` its
+last write header, and the engine stays busy until then. Code 0 is success
+with detail 0. Code 1
 is a fabric error, with the detail giving the source byte offset of the first
 error-marked byte (see Errors). Codes 2, 3 and 4 are a failed guard,
 application tag and reference tag check, with the detail giving the sector
@@ -461,19 +464,20 @@ engine goes round a loop. For the write link, following one credit with
    * - 1
      - the stage FIFO stores it
    * - 2
-     - the beat moves to the stage's output register and the registered
-       credit pulse is set
+     - the beat moves to the stage's output register
    * - 3
-     - the engine's credit input flop captures the pulse, and the port can
-       take the beat
+     - the port takes the beat and the registered credit pulse is set
    * - 4
+     - the engine's credit input flop captures the pulse
+   * - 5
      - the output flop loads the next beat with that credit
 
-The loop is four cycles, so one beat a cycle needs four credits and a
-four-entry FIFO. The engine may send in the cycle its credit input flop shows
-a pulse, even with its counter at 0, because the pulse is added
-combinationally. A counter that added a register before the send decision
-would make the loop five cycles and need five credits.
+The loop is five cycles, so one beat a cycle needs five credits. The engine
+may send in the cycle its credit input flop shows a pulse, even with its
+counter at 0, because the pulse is added combinationally. A counter that added
+a register before the send decision would make the loop six cycles and need
+six credits. A credit returns only once the port has taken its beat, so an
+engine's count shows how many of its beats are still in the block.
 
 Both ends of every hop between an engine and its write or header stage are
 plain flops. The stage's entries are clocked through gates whose enables come
@@ -487,17 +491,19 @@ credit input flop.
   loads every cycle and the engine reads it only with ``rd_valid``: behind a
   clock gate its enable would come from ``fab_rd_valid``, and the port's
   budget would also carry the gate's check against its early clock.
-- Write link: ``WRITE_CREDITS`` = 4, a four-entry FIFO in the stage and an
+- Write link: ``WRITE_CREDITS`` = 5, a four-entry FIFO in the stage and an
   output register that drives the ``fab_wr_`` pins. A beat moves from the
   FIFO's head to the output register when the register is empty or the port
-  takes its beat in the same cycle, and the credit returns on that move. The
-  stage therefore holds at most five beats, four in the FIFO and one at the
-  port.
+  takes its beat in the same cycle. The credit returns when the port takes
+  the beat, so the stage holds at most five beats and every one counts
+  against the engine's credits.
 - Header link: ``HEADER_CREDITS`` = 2, two-entry FIFO. Two credits on a
   four-cycle loop give 0.5 headers a cycle, and an engine needs about 0.07
   (one read header per 16 beats and one write header per 128). The arbiter's
   last column feeds an output register that drives the ``fab_hdr_`` pins, in
-  the same way as the write stage's.
+  the same way as the write stage's. The arbiter counts each engine's headers
+  between its link stage and the port, and the link stage takes the engine's
+  status only while that count is 0.
 - Descriptor and status links: registered valid and ready, at most one transfer
   every other cycle, far above their rate.
 

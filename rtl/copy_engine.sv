@@ -146,6 +146,7 @@ module copy_engine
   logic [12:0]                 header_request_length;
   logic [31:0]                 header_request_source_bound;
   logic                        header_request_ready;
+  logic                        write_header_pending;
   logic                        done_valid;
   logic [7:0]                  done_id;
   logic [2:0]                  done_code;
@@ -311,6 +312,7 @@ module copy_engine
     .header_request_length       (header_request_length),
     .header_request_source_bound (header_request_source_bound),
     .header_request_ready        (header_request_ready),
+    .write_header_pending        (write_header_pending),
     .done_valid                  (done_valid),
     .done_id                     (done_id),
     .done_code                   (done_code),
@@ -463,6 +465,7 @@ module copy_engine
     .header_request_length       (header_request_length),
     .header_request_source_bound (header_request_source_bound),
     .header_request_ready        (header_request_ready),
+    .write_header_pending        (write_header_pending),
     .done_valid                  (done_valid),
     .done_id                     (done_id),
     .done_code                   (done_code),

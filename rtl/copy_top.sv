@@ -101,6 +101,7 @@ module copy_top
   logic [ENGINES-1:0]       header_valid;
   logic [ENGINES*83-1:0]    header_data;
   logic [ENGINES-1:0]       header_take;
+  logic [ENGINES-1:0]       header_held;
   logic [ENGINES-1:0]       status_valid;
   logic [ENGINES*43-1:0]    status_data;
   logic [ENGINES-1:0]       status_take;
@@ -232,6 +233,7 @@ module copy_top
     .header_valid    (header_valid),
     .header_data     (header_data),
     .header_take     (header_take),
+    .header_held     (header_held),
     .fab_hdr_valid   (fab_hdr_valid),
     .fab_hdr_ready   (fab_hdr_ready),
     .fab_hdr_write   (fab_hdr_write),
@@ -291,6 +293,7 @@ module copy_top
       .status_valid  (status_valid[e]),
       .status_data   (status_data[e*43 +: 43]),
       .status_take   (status_take[e]),
+      .header_held   (header_held[e]),
       .activity      (link_activity[e])
     );
   end

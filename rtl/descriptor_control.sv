@@ -27,6 +27,7 @@ module descriptor_control
   input  logic [12:0]  header_request_length,
   input  logic [31:0]  header_request_source_bound,
   output logic         header_request_ready,
+  output logic         write_header_pending,  // the last write header granted is not yet in the arbiter
 
   // descriptor done
   input  logic         done_valid,
@@ -159,6 +160,8 @@ module descriptor_control
 
   // HEADERS
   logic [1:0]   header_credits;
+  logic [1:0]   header_credits_next;
+  logic [1:0]   write_header_owed;      // headers up to the last write header, not yet taken at the port
   logic         credit_ok;
   logic         write_allowed;
   logic         write_bound_met;
@@ -535,14 +538,30 @@ module descriptor_control
 
   // HEADER CREDITS
   assign credit_ok = (header_credits != 2'd0) || header_credit;
+  assign header_credits_next = header_credits + {1'b0, header_credit} - {1'b0, header_send};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       header_credits <= 2'(HEADER_CREDITS);
     end else begin
-      header_credits <= header_credits + {1'b0, header_credit} - {1'b0, header_send};
+      header_credits <= header_credits_next;
     end
   end
+
+  // Header credits return in order as the arbiter takes each header from the link stage, so the
+  // headers still out at a write grant are counted down to that write header, and later reads are
+  // not waited for.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_header_owed <= 2'd0;
+    end else if (write_grant) begin
+      write_header_owed <= 2'(HEADER_CREDITS) - header_credits_next;
+    end else if (header_credit && (write_header_owed != 2'd0)) begin
+      write_header_owed <= write_header_owed - 2'd1;
+    end
+  end
+
+  assign write_header_pending = write_header_owed != 2'd0;
 
   // HEADER STREAM
   assign header_send = write_grant || read_go;
@@ -556,6 +575,7 @@ module descriptor_control
   // ASSERTIONS
   // Functional invariants: none holds while scan shifts test data through the registers.
   a_credit_bound : assert property (@(posedge clk) disable iff (reset || scan_en) header_credits <= 2'(HEADER_CREDITS));
+  a_write_header_owed : assert property (@(posedge clk) disable iff (reset || scan_en) write_header_owed <= 2'(HEADER_CREDITS) - header_credits);
   a_ring_bound : assert property (@(posedge clk) disable iff (reset || scan_en) ring_free <= 9'(RING_BEATS));
   a_one_header : assert property (@(posedge clk) disable iff (reset || scan_en) !(write_grant && read_go));
   a_pace_step : assert property (@(posedge clk) disable iff (reset || scan_en) alloc_step <= 8'd16);

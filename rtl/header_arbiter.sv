@@ -11,6 +11,7 @@ module header_arbiter #(
   input  logic [ENGINES-1:0]    header_valid,
   input  logic [ENGINES*83-1:0] header_data,      // write, tag, address, length
   output logic [ENGINES-1:0]    header_take,
+  output logic [ENGINES-1:0]    header_held,      // headers of this engine in the columns or at the port
 
   // FABRIC PORT
   output logic                  fab_hdr_valid,
@@ -170,6 +171,26 @@ module header_arbiter #(
 
   always_ff @(posedge clock) begin
     fab_hdr_valid <= reset_n_early & reset_n & (port_move | (fab_hdr_valid & !fab_hdr_ready));
+  end
+
+  // HEADERS HELD
+  // Counts each engine's headers between its link stage and the port, so that its status can wait
+  // until its last write header has left the block. One engine holds at most seven here.
+  for (genvar e = 0; e < ENGINES; e++) begin : held
+    logic [2:0] count;
+    logic       sent;
+
+    assign sent = fab_hdr_valid & fab_hdr_ready & (fab_hdr_engine == 3'(e));
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        count <= 3'd0;
+      end else begin
+        count <= count + {2'd0, header_take[e]} - {2'd0, sent};
+      end
+    end
+
+    assign header_held[e] = count != 3'd0;
   end
 
 endmodule

@@ -62,6 +62,7 @@ module link_stage (
   output logic         status_valid,
   output logic [42:0]  status_data,      // id, code, detail
   input  logic         status_take,
+  input  logic         header_held,      // the arbiter still holds headers of this engine
 
   output logic         activity          // keeps the engine's root gate open
 );
@@ -136,7 +137,10 @@ module link_stage (
   // A status is taken when valid and ready are both high at the engine's
   // pins. Ready then stays low for at least one cycle, while the engine's
   // valid still shows the status just taken. The collector's take comes one
-  // cycle after it loaded the status, from a register.
+  // cycle after it loaded the status, from a register. The engine reports
+  // once this stage has taken its last write header, so ready also waits
+  // until the arbiter holds none of the engine's headers: the status stays in
+  // the engine, and the engine busy, until the port has taken that header.
   assign status_transfer = sts_valid & sts_ready;
   assign status_valid_next = status_transfer | (status_valid & !status_take);
 
@@ -146,7 +150,7 @@ module link_stage (
       sts_ready <= 1'b0;
     end else begin
       status_valid <= status_valid_next;
-      sts_ready <= !status_valid_next;
+      sts_ready <= !status_valid_next & !header_held;
     end
   end
 

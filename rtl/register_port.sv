@@ -70,6 +70,7 @@ module register_port
   logic               perform;
   logic               write_strobe;
   logic               read_strobe;
+  logic               queue_was_ready;   // queue_ready one cycle late
   logic [31:0]        read_value;
   logic [ENGINES-1:0] busy_seen;
   logic [7:0]         busy_field;
@@ -143,25 +144,34 @@ module register_port
     end
   end
 
+  // Reset, because the edge that resets the port still sees the read it abandons
   always_ff @(posedge clock) begin
-    reg_rdata <= read_strobe ? read_value : 32'd0;
+    if (!reset_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= read_strobe ? read_value : 32'd0;
+    end
   end
 
   // CONTROL AND STATUS
 
+  // A STATUS write withheld or held through a reset is served in the cycle in
+  // which queue_ready rises, after the clear has ended, so it leaves reset_seen set.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       engine_enable <= '1;
       reset_seen <= 1'b1;
       post_refused <= 1'b0;
+      queue_was_ready <= 1'b0;
     end else begin
       if (write_strobe && address == CONTROL) begin
         engine_enable <= write_data[ENGINES-1:0];
       end
 
+      queue_was_ready <= queue_ready;
       if (queue_clear) begin
         reset_seen <= 1'b1;
-      end else if (write_strobe && address == STATUS && write_data[0]) begin
+      end else if (write_strobe && address == STATUS && write_data[0] && queue_was_ready) begin
         reset_seen <= 1'b0;
       end
 

@@ -203,13 +203,14 @@ module source_realigner
                     && (head_entry.error || (data_needs_next && next_error));
 
   // The protection information goes out with the pending sector end beat, and the next sector's
-  // first chunk is taken in the same step when it starts in the head beat. When that chunk would
-  // need an error-marked beat the step takes the protection information alone, so a sector whose
-  // own bytes all arrived still goes out.
+  // first chunk is taken in the same step when it starts in the head beat and the next beat is in
+  // without an error mark. Otherwise the step takes the protection information alone: it never
+  // waits for a beat that the sector's own bytes do not need, since that beat may belong to a read
+  // that the header order rule lets the engine issue only after the burst's header.
   assign combine_wanted = pi_inside && !last_sector;
-  assign pi_ready       = pi_crosses ? (next_valid && !next_entry.error) : (!combine_wanted || next_valid);
+  assign pi_ready       = !pi_crosses || (next_valid && !next_entry.error);
   assign pi_fire        = step_enabled && pi_phase && out_free && !head_entry.error && pi_ready;
-  assign pi_combined    = pi_fire && combine_wanted && !next_entry.error;
+  assign pi_combined    = pi_fire && combine_wanted && next_valid && !next_entry.error;
   assign pi_abort       = step_enabled && pi_phase && (head_entry.error || (pi_crosses && next_error));
 
   assign abort_fire = data_abort || pi_abort;

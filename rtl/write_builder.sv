@@ -23,6 +23,7 @@ module write_builder
   output logic [12:0]       header_request_length,
   output logic [31:0]       header_request_source_bound,
   input  logic              header_request_ready,
+  input  logic              write_header_pending,  // the last write header granted is not yet in the arbiter
 
   output logic              done_valid,
   output logic [7:0]        done_id,
@@ -32,7 +33,7 @@ module write_builder
   output logic              write_idle
 );
 
-  localparam logic [2:0] WRITE_CREDITS = 3'd4;
+  localparam logic [2:0] WRITE_CREDITS = 3'd5;
 
   // header steps, one-hot positions
   localparam int HEADER_IDLE      = 0;
@@ -108,6 +109,7 @@ module write_builder
   logic [58:0] beat_address;          // address bits [63:5] of the next beat
   logic [31:0] byte_offset;           // destination offset of the next beat's first byte
   logic [2:0]  credits;
+  logic [2:0]  credits_next;
 
   // DESCRIPTOR PARAMETERS
   logic [63:0] active_destination;
@@ -136,13 +138,16 @@ module write_builder
   logic        finish_blocked;
   logic        done_pending;
   logic        done_fire;
+  logic [2:0]  tail_beats;            // beats up to the finished descriptor's last one, not yet taken at the port
 
   assign header_idle    = header_step[HEADER_IDLE];
   assign finish_blocked = params_owed || done_pending;
 
-  // The descriptor is done once the header steps hold none of its bursts. A waiting first burst
-  // belongs to the next descriptor.
-  assign done_fire = done_pending && header_idle && !(record_valid && !record_first);
+  // The descriptor is done once the header steps hold none of its bursts, its last header has left
+  // the header link and the write port has taken its last beat. A waiting first burst belongs to the
+  // next descriptor.
+  assign done_fire = done_pending && header_idle && !(record_valid && !record_first) && !write_header_pending
+                   && (tail_beats == 3'd0);
 
   // SEND DECISION
   // A descriptor opens on its start beat, in a cycle of its own. Its bursts leave while the
@@ -172,6 +177,7 @@ module write_builder
                          && !(candidate.finish && finish_blocked);
 
   assign credit_available = (credits != 3'd0) || wr_credit;
+  assign credits_next     = credits - {2'd0, send} + {2'd0, wr_credit};
   assign page_end         = beat_address[6:0] == 7'h7F;
   assign at_end           = beat_address == end_beat;
 
@@ -202,7 +208,7 @@ module write_builder
     end else begin
       skid_valid        <= skid_valid_next;
       opened            <= (opened || open_now) && !final_step;
-      credits           <= credits - {2'd0, send} + {2'd0, wr_credit};
+      credits           <= credits_next;
       destination_ready <= !skid_valid_next;
       if (start_padding) begin
         padding <= 1'b1;
@@ -553,7 +559,10 @@ module write_builder
   assign header_request_valid = header_step[HEADER_REQUEST];
 
   // DONE REPORT
-  // A descriptor is reported once its last beat is sent and its last burst header has been taken.
+  // A descriptor is reported once the write port has taken its last beat and the header link its
+  // last burst header; the top holds the status until the header port has taken that header too.
+  // Write credits return in order as the port takes each beat, so the beats still out when the
+  // last one is sent are counted down to it, and later beats are not waited for.
   logic [7:0]  pending_id;
   logic [2:0]  pending_code;
   logic [31:0] pending_detail;
@@ -590,12 +599,18 @@ module write_builder
     if (reset) begin
       done_pending <= 1'b0;
       done_valid   <= 1'b0;
+      tail_beats   <= 3'd0;
     end else begin
       done_valid <= done_fire;
       if (final_step) begin
         done_pending <= 1'b1;
       end else if (done_fire) begin
         done_pending <= 1'b0;
+      end
+      if (final_step) begin
+        tail_beats <= WRITE_CREDITS - credits_next;
+      end else if (wr_credit && (tail_beats != 3'd0)) begin
+        tail_beats <= tail_beats - 3'd1;
       end
     end
   end
@@ -607,6 +622,10 @@ module write_builder
   // Functional invariants: none holds while scan shifts test data through the registers.
   assert property (@(posedge clk) disable iff (reset || scan_en)
     credits <= WRITE_CREDITS);
+
+  // the beats counted to a finished descriptor's last one are all still out
+  assert property (@(posedge clk) disable iff (reset || scan_en)
+    tail_beats <= WRITE_CREDITS - credits);
 
   assert property (@(posedge clk) disable iff (reset || scan_en)
     !(final_step && done_pending && !done_fire));

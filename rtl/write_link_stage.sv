@@ -22,10 +22,11 @@ module write_link_stage (
   output logic         pending          // beats or a credit still to reach the engine
 );
 
-  // The credit loop is four cycles: engine output flop, this FIFO, the move
-  // to the output register with its registered credit, and the engine's
-  // input flop. Four entries match the engine's four credits, and the output
-  // register holds a fifth beat that no longer counts against them.
+  // The credit loop is five cycles: engine output flop, this FIFO, the move
+  // to the output register, the take at the port with its registered credit,
+  // and the engine's input flop. The engine's five credits cover the four
+  // entries and the output register. A credit returns only once the port has
+  // taken its beat, so the engine's count shows when its beats have left.
   localparam int          ENTRIES = 4;
   localparam int          WIDTH   = 256 + 32 + 1;
   localparam logic [2:0]  FULL    = 3'd4;
@@ -84,7 +85,7 @@ module write_link_stage (
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
       count <= count_next;
-      wr_credit <= move;
+      wr_credit <= fab_wr_valid & fab_wr_ready;
     end
   end
 

@@ -83,3 +83,31 @@ Changes after the freeze:
        against its early clock (top-route-9, fourth run). The engine reads
        the beat only with ``rd_valid``, so its pins see the same beats; the
        latency is unchanged
+   * - Write builder: a write credit returns when ``fab_wr_`` takes the beat
+       (five credits, the loop five cycles), and a descriptor is done only
+       once the beats still out at its last one have been taken and its last
+       write header has left the header link (descriptor control counts the
+       header credits down to it). Header arbiter: each engine's headers
+       between its link stage and the port are counted, and the link stage
+       takes the engine's status only while that count is 0
+     - a status, and the engine's busy bit, were released while the
+       descriptor's last write beats or write header were still in the block,
+       so a core reset after Stopping the engines could withdraw a header
+       whose payload the switch had taken (bench-7, ``link_stall`` and the
+       status checks in every run)
+   * - Source realigner: the protection information step goes alone when the
+       next beat has not arrived, instead of waiting for it to take the next
+       sector's first chunk in the same step
+     - check operations hung a switch that keeps PCIe order, or holds a write
+       header until its payload is in, when a burst ended in a sector's last
+       data beat or its PI and that PI ended 1 to 31 bytes before a 512-byte
+       read boundary: the step waited for a beat of a read that the header
+       order rule issues only after the burst's header (bench-7,
+       ``header_order``)
+   * - Register port: a W1C of ``reset_seen`` served in the cycle the queues
+       come back after a reset leaves the bit set, and ``reg_rdata`` resets
+       with ``reg_ack``
+     - a W1C withheld by a core reset, or held through a management reset,
+       cleared the report of the reset that dropped the queue; ``reg_rdata``
+       showed read data without ``reg_ack`` after a management reset's third
+       edge (bench-7, the three reset runs)

@@ -78,6 +78,13 @@ package bench_pkg;
   bit          describe_fabric = 1'b0;  // the fabric prints what it holds, once
   bit          write_links_held = 1'b0; // fab_wr_ready low on every engine
   bit          header_port_held = 1'b0; // fab_hdr_ready low
+  bit          pcie_order = 1'b0;       // no completion for a read taken after a write header until that payload is in
+  bit          write_header_hold = 1'b0; // each write header held at fab_hdr_ until its payload is in
+  int          write_beat_budget [ENGINES] = '{default: -1}; // beats taken before fab_wr_ready is held, or -1
+  int          header_budget = -1;      // headers taken before fab_hdr_ready is held, or -1
+  int unsigned long_stall_percent = 0;  // chance a cycle that a link not stalled starts a long stall
+  int unsigned long_stall_minimum = 50;
+  int unsigned long_stall_maximum = 800;
 
   // LINK PROBE
   // The stall run's counts at the engines' link pins come from a probe that only the white-box build holds, since the
@@ -132,6 +139,9 @@ package bench_pkg;
     int              reads_after_stop = 0;
     int              poison_tag = -1;     // tag of the read that holds the poisoned byte
     longint          first_read_cycle = -1;
+    int              headers_taken = 0;   // write headers taken at fab_hdr_
+    int              bursts_complete = 0; // write bursts whose header and whole payload were taken
+    bit              tail_reported = 1'b0;
 
     // Status
     bit              status_seen = 1'b0;
@@ -348,6 +358,7 @@ package bench_pkg;
       if (job.killed)
         fail($sformatf("%0s from engine %0d belongs to %0s, which a core reset ended", what, engine, job.name()));
       claim_engine(job, engine, what);
+      job.headers_taken++;
 
       // Split at 4 KB boundaries and at the descriptor end
       burst_length = 4096 - longint'(address & 64'hFFF);
@@ -402,6 +413,7 @@ package bench_pkg;
       int     reported;
       if (job == null)
         return;
+      job.bursts_complete++;
       if (job.killed) begin
         fail($sformatf("write burst at %h from engine %0d stored after a core reset ended %0s", address, engine,
                        job.name()));
@@ -481,6 +493,18 @@ package bench_pkg;
                          job.name(), jobs[index].name()));
       end
       return job;
+    endfunction
+
+    // What of a descriptor's writes has not been taken at the ports, as far as the fabric can tell. A success
+    // writes every destination byte, and any descriptor has all of its bursts complete once its status is out.
+    static function automatic string tail_left(job_record job);
+      if (job.headers_taken != job.bursts_complete)
+        return $sformatf("%0d of its %0d write bursts announced at fab_hdr_ without their whole payload at fab_wr_",
+                         job.headers_taken - job.bursts_complete, job.headers_taken);
+      if (job.expected_code == STATUS_OK && job.must_written != job.must_total)
+        return $sformatf("%0d of its %0d destination bytes not yet taken with a header at fab_hdr_ and fab_wr_",
+                         job.must_total - job.must_written, job.must_total);
+      return "";
     endfunction
 
     static function automatic void check_detail(job_record job, logic [31:0] detail);
@@ -726,6 +750,8 @@ package bench_pkg;
 
   // FABRIC REQUESTS
 
+  typedef class write_request;
+
   class read_request;
     int              engine;
     int              tag;
@@ -736,9 +762,11 @@ package bench_pkg;
     longint          accepted_cycle;
     bit              answered = 1'b0;
     job_record       job;
+    write_request    behind [$];          // write headers taken before it whose payload had not fully arrived
   endclass
 
   class write_request;
+    bit              complete = 1'b0;     // header and whole payload taken
     int              engine;
     longint unsigned address;
     int              length;

@@ -205,6 +205,7 @@ module copy_top_tb;
     bit          aborted = 1'b0;
     bit          skipped = 1'b0;
     realtime     acknowledged;        // the edge that sampled ack
+    int          core_resets;         // core resets before it was presented
   endclass
 
   register_request register_requests [$];
@@ -264,6 +265,7 @@ module copy_top_tb;
       request_open = 1'b1;
       request_age = 0;
       late_ack_reported = 1'b0;
+      request.core_resets = core_reset_count;
       started = $realtime;
       request_started = started;
       forever begin
@@ -271,6 +273,8 @@ module copy_top_tb;
         if (reg_ack === 1'b1) begin
           request.read_data = reg_rdata;
           request.acknowledged = $realtime;
+          if (!request.write)
+            judge_release(request);
           break;
         end
         if (mgmt_rst_n !== 1'b1 && !request.hold_through_reset) begin
@@ -289,6 +293,46 @@ module copy_top_tb;
       request.done = 1'b1;
     end
   end
+
+  // WRITE TAILS AT A STATUS
+
+  // A status, and an engine's busy bit low, mean that the descriptor's last write header and last payload beat have
+  // been taken at the ports. Both are judged at the edge that samples the read's ack. Busy is judged only for
+  // descriptors whose first read was taken well before the read, because STATUS lags the core by a few cycles.
+  localparam int BUSY_LAG_CYCLES = 64;
+
+  function automatic void judge_tail(job_record job, string what);
+    string left;
+    if (job == null || job.killed || job.tail_reported)
+      return;
+    left = host::tail_left(job);
+    if (left == "" && fab_hdr_valid === 1'b1 && fab_hdr_write === 1'b1 && int'(fab_hdr_engine) == job.engine &&
+        fab_hdr_address >= job.destination_address &&
+        fab_hdr_address < job.destination_address + 64'(job.destination_size))
+      left = $sformatf("its write header at %h still offered at fab_hdr_", fab_hdr_address);
+    if (left == "")
+      return;
+    job.tail_reported = 1'b1;
+    fail($sformatf("%0s while %0s has %0s", what, job.name(), left));
+  endfunction
+
+  function automatic void judge_release(register_request request);
+    logic [31:0] word;
+    word = request.read_data;
+    if (request.address == STATUS_POP && word[31])
+      judge_tail(host::find_job(word[7:0], request.acknowledged),
+                 $sformatf("STATUS_POP returned %h (engine %0d, id %0d)", word, word[26:24], word[7:0]));
+    if (request.address == STATUS && core_rst_n === 1'b1 && request.core_resets == core_reset_count) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (word[8 + engine])
+          continue;
+        foreach (jobs[index])
+          if (jobs[index].engine == engine && jobs[index].first_read_cycle >= 0 &&
+              cycle - jobs[index].first_read_cycle > BUSY_LAG_CYCLES)
+            judge_tail(jobs[index], $sformatf("STATUS reads %h, engine %0d not busy,", word, engine));
+      end
+    end
+  endfunction
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, input bit hold_through_reset = 1'b0,
@@ -357,6 +401,22 @@ module copy_top_tb;
     if (judging_mgmt && mgmt_reset_edges >= 4 && reg_ack)
       fail("reg_ack is high while the register port is in reset");
     last_ack = reg_ack;
+  end
+
+  // reg_rdata is 0 in every cycle but a read's ack cycle, in a management reset too. An ack in the reset's first
+  // edges may answer a read that the host has already abandoned, so its data is not judged.
+  bit rdata_reported = 1'b0;
+
+  always @(posedge mgmt_clk) begin
+    if (judging_mgmt && reg_rdata !== 32'h0 &&
+        !(reg_ack === 1'b1 && ((reg_req === 1'b1 && reg_write === 1'b0) || mgmt_rst_n !== 1'b1))) begin
+      if (!rdata_reported)
+        fail($sformatf("reg_rdata is %h with reg_ack %b, reg_req %b, reg_write %b, mgmt_rst_n %b (%0d reset edges)",
+                       reg_rdata, reg_ack, reg_req, reg_write, mgmt_rst_n, mgmt_reset_edges));
+      rdata_reported = 1'b1;
+    end else begin
+      rdata_reported = 1'b0;
+    end
   end
 
   // DESCRIPTOR REGISTERS
@@ -729,6 +789,9 @@ module copy_top_tb;
     write_stall_percent = 0;
     header_stall_percent = 0;
     in_order = 1'b0;
+    pcie_order = 1'b0;
+    write_header_hold = 1'b0;
+    long_stall_percent = 0;
     serve_oldest = 1'b1;
     header_hold_address = '1;
     header_hold_cycles = 0;
@@ -1007,6 +1070,8 @@ module copy_top_tb;
   // keeps reads behind posted writes, so a write header sent ahead of a read its payload needs hangs the block
   task automatic test_header_order();
     job_record job;
+    ordered_switch();
+
     fabric_rough(20, 120, 20, 1'b0, 4, 0, 20, 30);
     in_order = 1'b1;
     $display("fabric: in order, headers held behind each write header until its payload is complete");
@@ -1203,6 +1268,214 @@ module copy_top_tb;
     repeat (2) @(posedge core_clk);
     if (probed && link_probe_closed != ENGINES)
       fail($sformatf("link stall: the probe closed the links of %0d of %0d engines", link_probe_closed, ENGINES));
+
+    write_tails();
+  endtask
+
+  // WRITE TAILS
+
+  // Engine 5 alone with one check and strip of one sector with 16-byte PI, 512 destination bytes in 17 beats. The
+  // switch answers the reads at once and then holds the last 1 to 5 write beats, or takes every beat and holds the
+  // write header. Neither the status nor the busy bit may come out while it does.
+  localparam longint unsigned TAIL_SOURCE = 64'h0000_6A0B_6140_CEE8;
+  localparam longint unsigned TAIL_DESTINATION = 64'h0000_D09C_283C_FD73;
+  localparam int              TAIL_BEATS = 17;
+  localparam int              TAIL_WAIT_CYCLES = 200;
+
+  task automatic tail_held(input int held_beats, input int variant);
+    job_record   job;
+    logic [31:0] word;
+    realtime     deadline;
+    int          beats_before;
+    string       held;
+    job = host::new_job(host::random_descriptor(OP_CHECK_STRIP, 1'b1, 1'b0, 1), -1, -1, -1, -1,
+                        TAIL_SOURCE + 64'(variant) * 64'h1_0000_0000,
+                        TAIL_DESTINATION + 64'(variant) * 64'h1_0000_0000);
+    job.pinned_engine = 5;
+    host::expect_result(job);
+    held = held_beats > 0 ? $sformatf("the last %0d of %0d write beats held at fab_wr_", held_beats, TAIL_BEATS) :
+                            "the write header held at fab_hdr_";
+
+    // Two reads, then the write header
+    beats_before = port_beats[5];
+    if (held_beats > 0)
+      write_beat_budget[5] = TAIL_BEATS - held_beats;
+    else
+      header_budget = 2;
+    if (variant == 0)
+      next_id = 200;
+    post_job(job);
+    deadline = $realtime + 5000.0;
+    while ($realtime < deadline &&
+           (held_beats > 0 ? port_beats[5] - beats_before < TAIL_BEATS - held_beats :
+                             port_beats[5] - beats_before < TAIL_BEATS || !(fab_hdr_valid && fab_hdr_write)))
+      @(posedge core_clk);
+    if ($realtime >= deadline)
+      fail($sformatf("write tail: %0s did not reach the stall with %0s", job.name(), held));
+    repeat (TAIL_WAIT_CYCLES) @(posedge core_clk);
+
+    read_register(STATUS_POP, word);
+    if (word[31]) begin
+      fail($sformatf("write tail: STATUS_POP returned %h %0d cycles into a stall with %0s", word, TAIL_WAIT_CYCLES,
+                     held));
+      void'(host::take_status(int'(word[26:24]), word[18:16], word[7:0], access_time));
+    end
+    read_register(STATUS, word);
+    if (!word[13])
+      fail($sformatf("write tail: STATUS reads %h, engine 5 not busy, with %0s", word, held));
+
+    write_beat_budget[5] = -1;
+    header_budget = -1;
+    run_jobs(10000.0);
+    wait_idle(5000.0);
+  endtask
+
+  // Software stops the block as the integration notes describe and then resets the core, with the switch stalling
+  // fab_wr_ready and fab_hdr_ready for long stretches. Once STATUS has read idle twice nothing of a descriptor may
+  // still be on the links, since the core reset would withdraw it.
+  task automatic stop_engines(input int rounds);
+    job_record   batch [$];
+    job_record   job;
+    logic [31:0] word;
+    realtime     deadline;
+    bit          popped;
+    bit          idle_once;
+    string       left;
+    fabric_plain(10, 60);
+    long_stall_percent = 1;
+    $display("fabric: long stalls of %0d to %0d cycles on every write link and the header port", long_stall_minimum,
+             long_stall_maximum);
+    for (int round = 0; round < rounds; round++) begin
+      batch.delete();
+      for (int index = 0; index < 10; index++) begin
+        job = host::random_job(6, 1);
+        queue_job(job);
+        batch.push_back(job);
+      end
+
+      // Stop posting, then pop until two reads of STATUS at least four cycles apart show the block idle
+      service_enabled = 1'b1;
+      while (pending.size() > 0)
+        @(posedge mgmt_clk);
+      pause_service();
+      idle_once = 1'b0;
+      deadline = $realtime + 40000.0;
+      forever begin
+        read_register(STATUS, word);
+        for (int index = 0; index < int'(word[28:24]); index++)
+          pop_status(popped);
+        if (word[13:8] == 0 && word[20:16] == 5'd4 && word[28:24] == 0) begin
+          if (idle_once)
+            break;
+          idle_once = 1'b1;
+          repeat (4) @(posedge mgmt_clk);
+        end else begin
+          idle_once = 1'b0;
+        end
+        if ($realtime > deadline) begin
+          fail($sformatf("stopping the engines: STATUS reads %h after %0.0f ns", word, 40000.0));
+          break;
+        end
+      end
+
+      if (fab_hdr_valid || fab_wr_valid != '0 || !fabric_quiet)
+        fail($sformatf("stopping the engines: STATUS read idle twice with fab_hdr_valid %b (%0s header at %h), fab_wr_valid %b, fabric %0s",
+                       fab_hdr_valid, fab_hdr_write ? "write" : "read", fab_hdr_address, fab_wr_valid,
+                       fabric_quiet ? "quiet" : "holding a burst or read"));
+      foreach (batch[index]) begin
+        left = host::tail_left(batch[index]);
+        if (!batch[index].status_seen)
+          fail($sformatf("stopping the engines: STATUS read idle twice without the status of %0s", batch[index].name()));
+        else if (left != "")
+          fail($sformatf("stopping the engines: STATUS read idle twice while %0s has %0s", batch[index].name(), left));
+      end
+      $display("stopping the engines: round %0d stopped at %0.1f ns, core reset", round, $realtime);
+      reset_pulse(1'b1, 1'b0, RESET_LENGTH);
+      check_reset_seen("core reset after stopping the engines");
+      settle_after_reset(20000.0);
+    end
+    long_stall_percent = 0;
+  endtask
+
+  task automatic write_tails();
+    fabric_plain(4, 12);
+    write_register(CONTROL, 32'h0000_0020);
+    tail_held(3, 0);
+    for (int held_beats = 1; held_beats <= 5; held_beats++)
+      if (held_beats != 3)
+        tail_held(held_beats, held_beats);
+    tail_held(0, 6);
+    write_register(CONTROL, 32'(ALL_ENGINES));
+    stop_engines(3);
+  endtask
+
+  // ORDERED SWITCH
+
+  // A check operation whose burst ends in a sector's last data beat or in its PI, where that PI ends 1 to 31 bytes
+  // before a 512-byte read boundary. The burst needs no byte of the read that starts at that boundary.
+  function automatic job_record boundary_job(logic [1:0] operation, bit nvme, bit large_sectors);
+    descriptor_t     descriptor;
+    int              size;
+    int              pi;
+    int              source_stride;
+    int              destination_stride;
+    int              sector;
+    int              shortfall;
+    int              finish;
+    longint unsigned source;
+    longint unsigned destination;
+    size = large_sectors ? 4096 : 512;
+    pi = nvme ? 16 : 8;
+    source_stride = size + pi;
+    destination_stride = operation == OP_CHECK_STRIP ? size : size + pi;
+    sector = large_sectors ? random_between(0, 2) : random_between(1, 8);
+    shortfall = random_between(1, 31);
+    descriptor = host::random_descriptor(operation, nvme, large_sectors,
+                                         sector + 1 + random_between(1, large_sectors ? 1 : 4));
+    if (operation == OP_CHECK_STRIP || chance(50))
+      finish = sector * destination_stride + size - random_between(0, 31);
+    else
+      finish = sector * destination_stride + size + random_between(1, pi);
+
+    // The PI's end lands shortfall bytes below a 512-byte boundary, and the burst's end on a 4 KB boundary
+    source = (next_source_address + 64'hFFF) & ~64'hFFF;
+    source += 64'(((-((sector + 1) * source_stride + shortfall)) % 512 + 512) % 512) + 64'(512 * random_between(0, 7));
+    destination = (next_destination_address + 64'(finish) + 64'hFFF) & ~64'hFFF;
+    destination -= 64'(finish);
+    return host::new_job(descriptor, -1, -1, -1, -1, source, destination);
+  endfunction
+
+  // Engine 2 alone with a check and remap of 27 sectors, whose second burst ends with sector 8's PI 2 bytes
+  // below a 512-byte source boundary, twice, so that it starts from two places in the ring
+  task automatic ordered_phase(input int variant, input int placements);
+    job_record job;
+    write_register(CONTROL, 32'h0000_0004);
+    for (int copy = 0; copy < 2; copy++) begin
+      job = host::new_job(host::random_descriptor(OP_CHECK_REMAP, 1'b1, 1'b0, 27), -1, -1, -1, -1,
+                          64'h0000_87F6_AE4D_ED6E + 64'(2 * variant + copy) * 64'h1_0000_0000,
+                          64'hAFFB_9570_1AFD_ED70 + 64'(2 * variant + copy) * 64'h1_0000_0000);
+      job.pinned_engine = 2;
+      queue_job(job);
+      run_jobs(20000.0);
+    end
+    write_register(CONTROL, 32'(ALL_ENGINES));
+    wait_idle(5000.0);
+    for (int index = 0; index < placements; index++)
+      queue_job(boundary_job(2'(1 + index % 3), 1'((index / 3) % 2), index % 4 == 3));
+    run_jobs(40000.0);
+    wait_idle(5000.0);
+  endtask
+
+  task automatic ordered_switch();
+    fabric_plain(2, 18);
+    pcie_order = 1'b1;
+    $display("fabric: PCIe order, no completion for a read taken after a write header until that burst is in");
+    ordered_phase(0, 16);
+    pcie_order = 1'b0;
+    write_header_hold = 1'b1;
+    $display("fabric: each write header held at fab_hdr_ until its payload is in");
+    ordered_phase(1, 16);
+    write_header_hold = 1'b0;
   endtask
 
   // ERRORS
@@ -1784,6 +2057,61 @@ module copy_top_tb;
     settle_after_reset(20000.0);
   endtask
 
+  // A W1C of reset_seen presented 1 to 8 mgmt_clk cycles after a reset falls, and withheld or held until the reset
+  // is over, must leave the reset's report set. A descriptor waits in the queue each time, so the reset drops it.
+  task automatic reset_seen_race(bit core, bit mgmt);
+    logic [31:0] word;
+    logic [31:0] ignored;
+    job_record   job;
+    pause_service();
+    fabric_plain(8, 16);
+    for (int delay = 1; delay <= 8; delay++) begin
+      write_register(STATUS, 32'h0000_0001);
+      read_register(STATUS, word);
+      if (word[0])
+        fail($sformatf("reset_seen did not clear on a write of one (STATUS %h)", word));
+      write_register(CONTROL, 32'h0000_0000);
+      job = host::small_job();
+      host::expect_result(job);
+      post_job(job);
+      @(negedge mgmt_clk);
+      #(1.1);
+      fork
+        reset_pulse(core, mgmt, RESET_LENGTH);
+        begin
+          repeat (delay) @(posedge mgmt_clk);
+          register_access(1'b1, STATUS, 32'h0000_0001, ignored, 1'b1);
+        end
+      join
+      read_register(STATUS, word);
+      if (!word[0])
+        fail($sformatf("reset_seen reads 0 (STATUS %h) after a %0s with a W1C of it presented %0d mgmt_clk cycles after the fall and held until its ack",
+                       word, reset_name(core, mgmt), delay));
+      write_register(STATUS, 32'h0000_0001);
+      write_register(CONTROL, 32'(ALL_ENGINES));
+      settle_after_reset(20000.0);
+    end
+  endtask
+
+  // A read of CONTROL presented after edge 1 of a management reset and held through it
+  task automatic held_read_in_mgmt_reset();
+    logic [31:0] word;
+    pause_service();
+    @(posedge mgmt_clk);
+    #(1.0);
+    $display("management reset at %0.3f ns, a read of CONTROL presented after its edge 1 and held", $realtime);
+    fork
+      reset_pulse(1'b0, 1'b1, RESET_LENGTH);
+      begin
+        @(posedge mgmt_clk);
+        register_access(1'b0, CONTROL, '0, word, 1'b1);
+      end
+    join
+    if (word != 32'(ALL_ENGINES))
+      fail($sformatf("CONTROL reads %h when held through a management reset", word));
+    check_reset_seen("management reset with a read held through it");
+  endtask
+
   task automatic test_resets(bit core, bit mgmt);
     finished_at_start = finished_jobs;
     reset_in_traffic(core, mgmt);
@@ -1811,6 +2139,9 @@ module copy_top_tb;
       queue_job(host::random_job(8, 1));
       run_jobs(10000.0);
     end
+    reset_seen_race(core, mgmt);
+    if (mgmt)
+      held_read_in_mgmt_reset();
   endtask
 
   // IDLE
@@ -1949,7 +2280,7 @@ module copy_top_tb;
       "core_reset", "mgmt_reset", "resets_together": return 200000.0;
       "idle": return 20000.0;
       "shift": return 20000.0;
-      "link_stall": return 20000.0;
+      "link_stall": return 60000.0;
       default: return 1000.0;
     endcase
   endfunction

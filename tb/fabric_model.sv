@@ -54,10 +54,12 @@ module fabric_model
   logic            beat_last [ENGINE_SLOTS][$];
   longint          beat_cycle [ENGINE_SLOTS][$];
   logic            write_ready [ENGINES];
+  longint          write_stall_until [ENGINES];
 
   // HEADER PORT STATE
   logic            header_ready;
   longint          hold_until;
+  longint          header_stall_until;
 
   // Offers seen at the previous edge and not taken, which must stay unchanged
   logic            header_waiting;
@@ -75,9 +77,12 @@ module fabric_model
     end
     header_ready = 1'b0;
     hold_until = 0;
+    header_stall_until = 0;
     header_waiting = 1'b0;
-    for (int engine = 0; engine < ENGINES; engine++)
+    for (int engine = 0; engine < ENGINES; engine++) begin
       beat_waiting[engine] = 1'b0;
+      write_stall_until[engine] = 0;
+    end
     quiet = 1'b1;
     fab_rd_valid = '0;
     fab_rd_data = '0;
@@ -109,9 +114,12 @@ module fabric_model
     end
     header_ready = 1'b0;
     hold_until = 0;
+    header_stall_until = 0;
     header_waiting = 1'b0;
-    for (int engine = 0; engine < ENGINES; engine++)
+    for (int engine = 0; engine < ENGINES; engine++) begin
       beat_waiting[engine] = 1'b0;
+      write_stall_until[engine] = 0;
+    end
   endfunction
 
   function automatic void retire(int engine, read_request request);
@@ -127,11 +135,20 @@ module fabric_model
 
   // READ COMPLETIONS
 
+  // A read taken after a write header waits for that burst's whole payload, as a PCIe switch keeps reads behind
+  // posted writes
+  function automatic bit blocked(read_request request);
+    foreach (request.behind[index])
+      if (!request.behind[index].complete)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void start_completion(int engine);
     int              eligible [$];
     read_request     request;
     foreach (reads[engine][index]) begin
-      if (reads[engine][index].ready_cycle <= cycle)
+      if (reads[engine][index].ready_cycle <= cycle && !blocked(reads[engine][index]))
         eligible.push_back(index);
     end
     if (eligible.size() == 0 || chance(read_idle_percent))
@@ -286,6 +303,7 @@ module fabric_model
           fail($sformatf("engine %0d write burst at %h (%0d bytes) ended after %0d beats, the header needs %0d", engine,
                          request.address, request.length, request.beats_seen, expected_beats));
         host::burst_written(request.job, engine, request.address, request.length, request.data, request.enables);
+        request.complete = 1'b1;
         void'(write_headers[engine].pop_front());
       end
     end
@@ -303,6 +321,8 @@ module fabric_model
     engine = int'(fab_hdr_engine);
     length = int'(fab_hdr_length);
     address = fab_hdr_address;
+    if (header_budget > 0)
+      header_budget--;
     what = $sformatf("engine %0d %0s header at %h, %0d bytes, tag %0d", engine, fab_hdr_write ? "write" : "read",
                      address, length, fab_hdr_tag);
     if (engine >= ENGINES) begin
@@ -344,6 +364,10 @@ module fabric_model
           read.job.source_address + 64'(read.job.late) >= address &&
           read.job.source_address + 64'(read.job.late) < address + 64'(length))
         read.ready_cycle += longint'(read.job.late_delay);
+      if (pcie_order)
+        foreach (write_headers[other])
+          foreach (write_headers[other][index])
+            read.behind.push_back(write_headers[other][index]);
       reads[engine].push_back(read);
       if (address == header_hold_address)
         hold_until = cycle + longint'(header_hold_cycles);
@@ -388,6 +412,22 @@ module fabric_model
     end
   endfunction
 
+  // With write headers held, fab_hdr_ready rises only for a header already on the pins, a read or a write whose
+  // payload is in, so every header waits a cycle at the port
+  function automatic bit header_may_go(bit taken);
+    int engine;
+    if (!write_header_hold)
+      return 1'b1;
+    if (taken || !fab_hdr_valid)
+      return 1'b0;
+    if (!fab_hdr_write)
+      return 1'b1;
+    engine = int'(fab_hdr_engine);
+    if (engine >= ENGINES || write_headers[engine].size() > 0)
+      return 1'b0;
+    return beat_data[engine].size() >= beats_of(fab_hdr_address, int'(fab_hdr_length));
+  endfunction
+
   function automatic bit write_open();
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (write_headers[engine].size() > 0)
@@ -398,7 +438,8 @@ module fabric_model
 
   function automatic void describe();
     describe_fabric = 1'b0;
-    $display("  fabric: header ready %b, held to cycle %0d, in order %b", header_ready, hold_until, in_order);
+    $display("  fabric: header ready %b, held to cycle %0d, in order %b, PCIe order %b, write headers held for payload %b",
+             header_ready, hold_until, in_order, pcie_order, write_header_hold);
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (reads[engine].size() == 0 && write_headers[engine].size() == 0 && beat_data[engine].size() == 0)
         continue;
@@ -414,6 +455,7 @@ module fabric_model
   // CYCLE
 
   always @(posedge clock) begin
+    bit header_taken;
     if (describe_fabric)
       describe();
     if (!reset_n) begin
@@ -426,6 +468,8 @@ module fabric_model
 
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (fab_wr_valid[engine] && write_ready[engine]) begin
+          if (write_beat_budget[engine] > 0)
+            write_beat_budget[engine]--;
           beat_data[engine].push_back(fab_wr_data[256 * engine +: 256]);
           beat_be[engine].push_back(fab_wr_be[32 * engine +: 32]);
           beat_last[engine].push_back(fab_wr_last[engine]);
@@ -433,16 +477,28 @@ module fabric_model
         end
       end
 
-      if (fab_hdr_valid && header_ready)
+      header_taken = fab_hdr_valid && header_ready;
+      if (header_taken)
         take_header();
 
       for (int engine = 0; engine < ENGINES; engine++)
         pair_writes(engine);
 
+      // Long stalls of each write link and of the header port
+      if (long_stall_percent > 0) begin
+        for (int engine = 0; engine < ENGINES; engine++)
+          if (write_stall_until[engine] <= cycle && chance(long_stall_percent))
+            write_stall_until[engine] = cycle + longint'(random_between(long_stall_minimum, long_stall_maximum));
+        if (header_stall_until <= cycle && chance(long_stall_percent))
+          header_stall_until = cycle + longint'(random_between(long_stall_minimum, long_stall_maximum));
+      end
+
       for (int engine = 0; engine < ENGINES; engine++)
-        write_ready[engine] = !chance(write_stall_percent) && !write_links_held;
+        write_ready[engine] = !chance(write_stall_percent) && !write_links_held && write_beat_budget[engine] != 0 &&
+                              write_stall_until[engine] <= cycle;
       header_ready = !chance(header_stall_percent) && hold_until <= cycle && !(in_order && write_open()) &&
-                     !header_port_held;
+                     !header_port_held && header_budget != 0 && header_stall_until <= cycle &&
+                     header_may_go(header_taken);
     end
   end
 
