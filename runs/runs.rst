@@ -570,3 +570,13 @@ measure the figure.
      - 0
      - 11,549.3
      - engine-eco-5.rst
+   * - bench-7
+     - copy_top, copy_engine
+     - RTL bench with checks of status release, the PI step's wait under ordered switches and the reset reports, each failing before the RTL change; coverage and mutants of both levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench-7.rst
