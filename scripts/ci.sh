@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, run in two groups side by side; each step counts as passed or failed.
+# Landing checks, run in three groups side by side; each step counts as passed or failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,10 +28,14 @@ verdict() {
 }
 
 # FUNCTION
+# Coverage and mutants take longest, most of it building the mutated bench, so they run beside the benches.
 function_group() {
   step lock signoff lock
   step top_bench verdict signoff/copy_top.toml --only lock,design,bench --out "$OUT/top_bench" -j 4
   step engine_bench verdict signoff/copy_engine.toml --only lock,design,bench --out "$OUT/engine_bench" -j 4
+}
+
+mutants_group() {
   step coverage_mutants verdict signoff/copy_top.toml --only coverage,mutants --out "$OUT/coverage_mutants" -j 4
 }
 
@@ -50,6 +54,7 @@ layout_group() {
 }
 
 function_group &
+mutants_group &
 layout_group &
 wait
 

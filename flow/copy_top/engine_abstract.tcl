@@ -16,6 +16,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [regexp {^[3-6]_} [file tail $::env(ENGINE_ODB)]] } {
   estimate_parasitics -placement
 }
+# Once the tree is built its latency goes into the model.
+if { [regexp {^[4-6]_} [file tail $::env(ENGINE_ODB)]] } {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name copy_engine_$::env(VIEW_CORNER) $::env(VIEWS_DIR)/copy_engine_$::env(VIEW_CORNER).lib
