@@ -29,8 +29,8 @@ partitions, from 338.9 to 345.8 um east of the die's west edge (top-route-4).
    * - ``core_clk``
      - 1.125 GHz
      - 832.6 / 653.0 / 554.5 ps at the top's registers (top-signoff-9),
-       298.6 / 224.9 / 183.9 ps from a partition's ``clk`` pin to its own
-       registers (engine-eco-5)
+       299.2 / 225.3 / 184.2 ps from a partition's ``clk`` pin to its own
+       registers (engine-eco-6, engine-route-4)
      - fabric links and engines. Must run during ``core_rst_n``.
    * - ``mgmt_clk``
      - 250 MHz
@@ -284,9 +284,9 @@ current flows in VDD and in VSS.
      - 267 mA
      - 334 mA
    * - Functional, one partition
-     - 75.6 mW
-     - 108 mA
-     - 135 mA
+     - 76.0 mW
+     - 109 mA
+     - 136 mA
    * - Staggered shift, one partition
      - 26.3 mW
      - 38 mA
@@ -297,7 +297,8 @@ current flows in VDD and in VSS.
      - 11 mA
 
 The whole block's figures are top-signoff-9's (with each partition at
-engine-eco-3's 76.5 and 26.5 mW), the partition's engine-eco-5's, and the idle
+engine-eco-3's 76.5 and 26.5 mW), the partition's functional figure
+engine-eco-6's (engine-route-4) and its shift figure engine-eco-5's, and the idle
 figure top-signoff-5's (on top-route-7's layout,
 2.3% of the functional workload's lower bound, against a limit of 15%).
 
@@ -321,15 +322,16 @@ run.
      - Top (limit 1.8%)
      - Sum (budget 2.4%)
    * - Functional
-     - 0.355% / 0.359%
+     - 0.449% / 0.299%
      - 1.85% / 2.36%
-     - 2.21% / 2.72%
+     - 2.30% / 2.66%
    * - Staggered shift
      - 0.075% / 0.078%
      - 0.643% / 0.821%
      - 0.72% / 0.90%
 
-The partition's figures are engine-eco-5's and the top's top-signoff-9's. The
+The partition's functional figures are engine-eco-6's (engine-route-4), its
+shift figures engine-eco-5's, and the top's top-signoff-9's. The
 sum takes both worst points as if they coincided, which they need not, so it
 is an upper bound. The functional drop passes in the partition and misses at
 the top, and its sum misses on VSS.
@@ -343,7 +345,7 @@ derate, and every figure that passes through it is an estimate: the
 partition's timing at SS and FF on paths to and from the macros, its
 Liberty views at those corners, and the power and drop of both levels. In the
 functional workload the macros' power is the typical view's own (42.5 mW for
-a partition's eight, engine-eco-5), above the specification's 2.0 mW a macro.
+a partition's eight, engine-route-4), above the specification's 2.0 mW a macro.
 In the shift workload each macro counts 0.2 mW.
 
 The top's timing in its own sign-off reads each partition through its
@@ -425,17 +427,22 @@ misses below stand as open items with their figures.
      - 25 of 30 caught against a bar of 26; the five survivors reach no port
        in legal use. Every other check of the partition passes in both
        workloads.
-     - mutant-tests-3, engine-eco-5
+     - mutant-tests-3, bench-7, engine-route-4
    * - Static drop
      - top 1.85% VDD and 2.36% VSS against 1.8%
      - top-signoff-9
    * - Skew across the hierarchy
      - 194.8 ps at func SS, 247.8 ps at shift SS, against 100 ps. Within a
-       partition 52.9 ps (engine-eco-5).
+       partition 38.4 ps (engine-route-4).
      - top-signoff-9
    * - Port skew and clock slew at the top
      - port skew 93.0 ps at SS against 44.4 ps, clock slew 64.0 ps at TT
        against 60 ps at one pin
+     - top-signoff-9
+   * - Clock slew at every clock tree pin, the top
+     - 188.4 to 193.8 ps on top-eco-2's layout against the constraints' 72 ps
+       (own script). The partition's hand-off passes, 54.2 ps at SS
+       (engine-route-4).
      - top-signoff-9
    * - Data slew at the top
      - 92 pins over 320 ps at SS, worst 466.9 ps

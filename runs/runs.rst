@@ -580,3 +580,23 @@ measure the figure.
      - \-
      - \-
      - bench-7.rst
+   * - engine-route-4
+     - copy_engine
+     - from synthesis on the RTL of bench-7 to the final report, its ECO (engine-eco-6, the hand-off) with the threshold swap, views, and sign-off open only on the mutant bar; clock slew at every clock tree pin within 72 ps
+     - +13.4 (sign-off command)
+     - 0
+     - +1.9 (FF, sign-off command)
+     - 0
+     - 0
+     - 11,540.2
+     - engine-route-4.rst
+   * - top-route-10
+     - copy_top
+     - the RTL of bench-7 from synthesis to global route on early partition views from engine-route-4's tree stage
+     - -258.3 (global route, a probe, WC)
+     - -206,898.4 (global route, a probe, WC)
+     - -104.0 (global route, a probe, BC)
+     - 3
+     - \-
+     - \-
+     - top-route-10.rst

@@ -104,7 +104,7 @@ export COPY_TOP_DISPATCH_DENSITY = 0.22
 # CLOCK TREE
 # The partitions' clock pins and the top's registers are balanced by hand after the tree (post_cts.tcl), against the
 # partition's mean register latency from its clock pin in ps, per corner: the sign-off command's mean clock arrival on
-# the partition's hand-off (engine-eco-5, 298.6 ps at SS and 183.9 ps at FF; 339 and 209 on engine-route-2 before).
+# the partition's hand-off (engine-eco-6, 299.2 ps at SS and 184.2 ps at FF; 339 and 209 on engine-route-2 before).
 # Level balancing brought the top's registers from 178 ps of spread to 88 ps, both before the hook.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_CTS_TCL = $(COPY_TOP_FLOW)/pre_cts.tcl

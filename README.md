@@ -11,28 +11,33 @@ strips or remaps 8-byte (CRC-16) or 16-byte (CRC-64) protection information at
 one 32-byte beat a cycle, and writes the result on its own write link. ASAP7,
 core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
-![Partition after its ECO](runs/copy_engine_eco_5.png)
+![Partition after its ECO](runs/copy_engine_eco_6.png)
 
 ![Top after detailed routing and its ECO](runs/copy_top_eco_2.png)
 
-**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with two
-changes made since, both at the long links: the write and header link stages
-load their entries through gates opened from registers alone and drive the
-`fab_wr_` and `fab_hdr_` pins from output registers, so a write beat reaches
-its pins one cycle later than before, and the read link stage's beat register
-loads every cycle without a clock gate. The bench passes on it with 0.9996
-beats a cycle (bench-6, engine-eco-5). **The top's hand-off layout (top-eco-2)
-is of the RTL before these changes**; tops on the current RTL reach global
-route with no overflow but are not yet routed in detail (top-route-9).
+**Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with
+changes made since at the long links and in the status release. The write and
+header link stages load their entries through gates opened from registers
+alone and drive the `fab_wr_` and `fab_hdr_` pins from output registers, and
+the read link stage's beat register loads every cycle without a clock gate. A
+status now leaves its engine only after the ports have taken the descriptor's
+last write beat and header, the PI step no longer waits for a beat beyond its
+sector, and the register port keeps a reset's report through a withheld W1C.
+The bench passes on it with 0.9996 beats a cycle (bench-7). **The top's
+hand-off layout (top-eco-2) is of the RTL before these changes**; tops on the
+current RTL reach global route but are not yet routed in detail (top-route-9,
+top-route-10).
 
-The partition is routed to GDS and its ECO is the hand-off (engine-eco-5).
-Under the sign-off command, in both workloads, it passes every check but
-two (27 pass): DRC, LVS, equivalence, gate-level runs, routing, clock slew
-and port skew, hold at every corner, setup at +19.2 ps after the ECO's
-threshold swap, and static drop at 0.36%. It misses the partition-level
-mutant bar (25 of 30 against 26; the five survivors reach no port from any
-state that legal inputs reach, mutant-tests-3), and so has no passing run
-to record.
+The partition is laid out on the current RTL and routed to GDS, and its ECO
+is the hand-off (engine-eco-6, engine-route-4). Under the sign-off command it
+passes every check but two (27 pass): DRC, LVS, equivalence, gate-level runs,
+routing, clock slew and port skew, hold at every corner (+1.9 ps at FF, at
+the staging macro's typical view), setup at +13.4 ps, and static drop at
+0.45%. It misses the partition-level mutant bar (25 of 30 against 26; the
+five survivors reach no port from any state that legal inputs reach,
+mutant-tests-3, bench-7), and so has no passing run to record. Every clock
+tree pin is within the constraints' 72 ps at every corner (54.2 ps at SS,
+own script).
 
 The top is routed to GDS on a 160 um spine (top-route-7), on a grid sized
 for the partitions' functional current, and the layout of its ECO stage is
@@ -59,19 +64,19 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +19.2 ps routed, after the ECO's threshold swap (sign-off command; -7.1 ps on 12 endpoints before it); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage; top on the current RTL -252.0 ps at global route (flow's view, WC) | engine-eco-5, top-signoff-9, top-route-9 |
-| Hold at SS and FF, both modes | partition +11.2 ps (SS) and +5.2 ps (FF), both modes (sign-off command, engine-eco-5); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-eco-5, top-signoff-9 |
-| One 32-byte beat a cycle per engine, at least 0.98 | 0.9996 (workload, current RTL) | bench-6 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 52.9 ps SS, 50.1 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top of the earlier RTL (own script) | engine-eco-5, top-signoff-9 |
-| Clock slew 60 ps at clock pins | partition 46.7 ps at TT (sign-off command, register clock pins); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command) | engine-eco-5, top-signoff-9 |
-| SLVT at most 25% of cells | partition 19.0% (routed, after the threshold swap), top about 10% after placement | engine-eco-5, top-place-1 |
-| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.9% at the start | engine-eco-5 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top | top-signoff-9 |
-| Scan shift through every chain | the whole block's 175 chains clean on both final netlists; the partition's 24 on its hand-off | top-signoff-9, top-signoff-4 |
-| No control output unknown after reset (four-state) | none in 3,460 samples over four resets | scan-sim-1 |
-| Static IR drop at 1.25 times power | partition 0.355% VDD, 0.359% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-eco-5, top-signoff-9 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +13.4 ps routed, after the ECO's threshold swap (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage; top on the current RTL -258.3 ps at global route on early partition views (a probe, WC) | engine-route-4, top-signoff-9, top-route-10 |
+| Hold at SS and FF, both modes | partition +17.5 ps (SS) and +1.9 ps (FF), both modes (sign-off command, engine-route-4); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-route-4, top-signoff-9 |
+| One 32-byte beat a cycle per engine, at least 0.98 | 0.9996 (workload, current RTL) | bench-7 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 38.4 ps SS, 39.8 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top of the earlier RTL (own script) | engine-route-4, top-signoff-9 |
+| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top) | engine-route-4, top-signoff-9 |
+| SLVT at most 25% of cells | partition 22.5% (routed, after the threshold swap), top about 10% after placement | engine-route-4, top-place-1 |
+| Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.8% at the start | engine-route-4 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off | top-signoff-9, engine-route-4 |
+| Scan shift through every chain | the whole block's 175 chains clean on both final netlists of the earlier RTL; the partition's 24 on its hand-off | top-signoff-9, engine-route-4 |
+| No control output unknown after reset (four-state) | none in 3,460 samples over four resets, current RTL | engine-route-4 |
+| Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-route-4, top-signoff-9 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
-| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 25 of 30 and 18 of 20, the five survivors reaching no port (mutant-tests-3); 100% of lines and branches | bench-6, mutant-tests-3 |
+| Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 25 of 30 and 18 of 20, the five survivors reaching no port (mutant-tests-3); 100% of lines and branches | bench-7, mutant-tests-3 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
 
 The block has six engines, not eight: the placed partition holds 56,053
@@ -86,27 +91,28 @@ Since top-signoff-9:
 
 - The partition was rebuilt with M5 and M6 straps at 2.7 um, a clock path
   transition limit of 72 ps in both modes' constraints, and a clock net slew
-  pass in the tree stage (engine-route-3). Its ECO now routes every net
-  again from its global route, since the router stopped on kept wires at
-  pins without an access point (DRT-1231, design review row 58, closed), and
-  ends with a threshold swap on the extracted layout (engine-eco-5).
+  pass in the tree stage (engine-route-3). Its ECO routes every net again
+  from its global route, since the router stopped on kept wires at pins
+  without an access point (DRT-1231, design review row 58, closed), and ends
+  with a threshold swap on the extracted layout (engine-eco-5). The same
+  flow laid it out again on the current RTL (engine-route-4, engine-eco-6).
 - The top's core clock runs through a trunk, arms and taps of our own, each
   tap and arm on the same length of wire, balanced at the registers (design
-  review row A1). At the tree stage the top's core registers span 1,068.1
-  to 1,148.1 ps at WC against the partitions' 1,087.0 to 1,102.5 ps
-  (top-route-9).
-- The top's global route on the current RTL finishes with no overflow once
-  the tree's non-default rules are taken off (GRT-0183 before, top-route-8
-  and top-route-9).
-- Setup at the top's global route misses by 252.0 ps at WC (flow's view) on
-  the read stages' beat gate enables, now gone from the RTL, and on the
-  write ports' paths through hold buffers. Hold repair takes about 11,000
-  buffers, mostly between the partitions' outputs and the link stages,
-  where the top's registers stand up to 86 ps after the partitions' at BC.
-- The next runs: a top on the current RTL through its tree stage and global
-  route, judged there, then its detailed route and ECO on the partition's
-  new views; the partition's sign-off after its threshold swap; and the
-  long links' layers (row A2).
+  review row A1). At the tree stage on the current RTL the top's core
+  registers span 1,069.3 to 1,132.1 ps at WC against the partitions'
+  1,055.4 to 1,084.2 ps (top-route-10).
+- The top's global route finishes with 0 to 3 overflows once the tree's
+  non-default rules are taken off (GRT-0183 before, top-route-8 to
+  top-route-10).
+- Setup at the top's global route on the current RTL misses by 258.3 ps at
+  WC on the read stages' ready registers, fed from the reset control's
+  synchronizer, and by up to 184 ps on the west engines' write stages; hold
+  repair takes about 11,000 buffers, mostly between the partitions' outputs
+  and the link stages. The management clock net leaves the tree stage at
+  295 ps of edge, which its slew pass does not mend (top-route-10).
+- The next runs: the top on the current RTL from engine-eco-6's views,
+  judged at global route, then its detailed route, ECO and sign-off in both
+  workloads; and the long links' layers (row A2).
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
@@ -129,8 +135,9 @@ inputs, which came after top-eco-2 (top-signoff-9).
 The test command is `bash .ci/run` (it runs `make ci`): the bench, coverage and
 mutants under the sign-off command, the partition through global placement with
 the floorplan and constraint checks, and the early sign-off of both levels. On a
-fresh clone it passed all eleven steps in about 22 minutes while the top's
-drop analysis shared the machine (coverage and mutants 13.3 minutes).
+fresh clone it passed all eleven steps in about 24 minutes while the
+partition's ECO shared the machine (coverage and mutants 19 minutes, beside
+the benches).
 
 | Command | What it does |
 |---|---|
