@@ -288,8 +288,8 @@ current flows in VDD and in VSS.
      - 109 mA
      - 136 mA
    * - Staggered shift, one partition
-     - 26.3 mW
-     - 38 mA
+     - 26.2 mW
+     - 37 mA
      - 47 mA
    * - Idle, clocks running, standard cells of the whole block
      - 6.1 mW
@@ -297,8 +297,8 @@ current flows in VDD and in VSS.
      - 11 mA
 
 The whole block's figures are top-signoff-9's (with each partition at
-engine-eco-3's 76.5 and 26.5 mW), the partition's functional figure
-engine-eco-6's (engine-route-4) and its shift figure engine-eco-5's, and the idle
+engine-eco-3's 76.5 and 26.5 mW), the partition's engine-eco-6's
+(engine-route-4), and the idle
 figure top-signoff-5's (on top-route-7's layout,
 2.3% of the functional workload's lower bound, against a limit of 15%).
 
@@ -326,12 +326,12 @@ run.
      - 1.85% / 2.36%
      - 2.30% / 2.66%
    * - Staggered shift
-     - 0.075% / 0.078%
+     - 0.10% / 0.07%
      - 0.643% / 0.821%
-     - 0.72% / 0.90%
+     - 0.74% / 0.89%
 
-The partition's functional figures are engine-eco-6's (engine-route-4), its
-shift figures engine-eco-5's, and the top's top-signoff-9's. The
+The partition's figures are engine-eco-6's (engine-route-4) and the top's
+top-signoff-9's. The
 sum takes both worst points as if they coincided, which they need not, so it
 is an upper bound. The functional drop passes in the partition and misses at
 the top, and its sum misses on VSS.
@@ -425,8 +425,8 @@ misses below stand as open items with their figures.
      - top-signoff-9
    * - Partition mutants
      - 25 of 30 caught against a bar of 26; the five survivors reach no port
-       in legal use. Every other check of the partition passes in both
-       workloads.
+       in legal use. Every other check of the partition passes in the
+       functional workload.
      - mutant-tests-3, bench-7, engine-route-4
    * - Static drop
      - top 1.85% VDD and 2.36% VSS against 1.8%
