@@ -425,8 +425,8 @@ misses below stand as open items with their figures.
      - top-signoff-9
    * - Partition mutants
      - 25 of 30 caught against a bar of 26; the five survivors reach no port
-       in legal use. Every other check of the partition passes in the
-       functional workload.
+       in legal use. Every other check of the partition passes in both
+       workloads.
      - mutant-tests-3, bench-7, engine-route-4
    * - Static drop
      - top 1.85% VDD and 2.36% VSS against 1.8%

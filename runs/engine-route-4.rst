@@ -92,11 +92,13 @@ on the ECO's layout:
      - the same
 
 Every check but the mutant bar passes, with DRC, LVS, equivalence and the
-gate-level runs; the record stays open without a passing run. In the shift
-workload's run every check that had ended when this record was written
-passed (timing, clocks, LVS, equivalence, crossings, power and drop: 26.2 mW,
-0.10% on VDD and 0.07% on VSS); its bench, routing, DRC, gate-level runs and
-mutants were still running. The mean
+gate-level runs; the record stays open without a passing run. The shift
+workload's run ends the same way (26.25 mW, drop 0.101% on VDD and 0.068% on
+VSS):
+
+.. code-block:: text
+
+   SIGNOFF OPEN copy_engine-shift (not signed off): 27 passed; open: mutants, record; not applicable: frozen, antenna, rebuilt, levels, faults The mean
 clock arrival moves by under a picosecond, so the top's tree stage keeps its
 299 and 184 ps.
 
