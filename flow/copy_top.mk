@@ -59,9 +59,12 @@ copy_top-cts:
 # global routing is skipped: on the top it went through 26,000 of 76,000 nets in 50 minutes without finishing
 # (top-route-1), and the clock tree stage has repaired setup and hold already. The platform has no antenna diode, so
 # antenna repair adds none (GRT-0246); run all the same, it left the stage without a global route for the parasitics
-# that follow it (EST-0005, top-route-2, second try), and it is skipped.
+# that follow it (EST-0005, top-route-2, second try), and it is skipped. The layer assignment weighs each layer's
+# resistance on the critical nets: without it the long links across the spine took M2 and M3 (46 and 36 ohm/um) while
+# M4 to M6 (20, 19 and 12 ohm/um) were 8 to 19% used, and engine 0's write data crossed to its east stage in seven
+# wire buffers of 100 to 150 ps each (-240.8 ps at WC on the global route, top-route-11's first route).
 COPY_TOP_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-  DETAILED_ROUTE_END_ITERATION=5 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
+  ENABLE_RESISTANCE_AWARE=1 DETAILED_ROUTE_END_ITERATION=5 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
   PRE_GLOBAL_ROUTE_TCL=$(COPY_TOP_ROOT)/flow/copy_top/global_route.tcl
 copy_top-grt:
 	$(COPY_TOP_STAGE) copy_top-cts

@@ -5,12 +5,14 @@ patience = 4
 # The partition views; CI points this at the early views of the placed partition
 [vars]
 engine_views = "build/copy_engine/views"
+# The top's layout: its ECO's (eco), the hand-off, or the route stage's final database before the ECO (base).
+top_layout = "eco"
 
 # The top's hand-off is its ECO's layout (make copy_top-eco), synthesized in the base flow.
 [files]
 synth = "build/copy_top/results/asap7/copy_top/base/1_2_yosys.v"
-odb = "build/copy_top/results/asap7/copy_top/eco/6_final.odb"
-gds = "build/copy_top/results/asap7/copy_top/eco/6_final.gds"
+odb = "build/copy_top/results/asap7/copy_top/$top_layout/6_final.odb"
+gds = "build/copy_top/results/asap7/copy_top/$top_layout/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

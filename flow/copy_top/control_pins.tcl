@@ -61,3 +61,30 @@ proc ::top_pins::move_to_channel {} {
   puts [format "Control pins: %d pins over the channel from %.3f to %.3f um" [llength $pins] \
     [expr { double($from) / $micron }] [expr { double($to) / $micron }]]
 }
+
+# CORE RESET SYNCHRONIZER AT THE DIE'S CENTRE
+# The synchronizer's output feeds every link stage's port registers in the same cycle (the read stages' ready on the
+# west edge, the write stages' valid on the east edge, the header port) besides the reset control's pipeline flops.
+# Global placement drew both of its flops to the north edge beside the reset pin, and with the pins moved to the channel
+# the output flop stood at (553, 371) um: 919 um of wire from engine 5's read ready register on the south-west corner,
+# -258.3 ps at WC on global route (top-route-10). Once the pins are moved, both flops and their gates go to the die's
+# centre, where the spine's middle lies, about 450 um from either edge; the input from the pin has a cycle of its own.
+proc ::top_pins::centre_reset_synchronizer {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  set centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [string first u_reset_control/u_core_reset_sync/ [string map {\\ {}} [$inst getName]]] != 0 } {
+      continue
+    }
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+  if { $moved < 2 } {
+    error "control pins: the core reset synchronizer has $moved cells, not its two flops at least"
+  }
+  puts [format "Control pins: %d cells of the core reset synchronizer to (%.1f, %.1f) um" $moved \
+    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+}
