@@ -265,7 +265,8 @@ that covers each row, and says where neither exists yet.
      - The partition's 9,981 scan flops on 16 chains give 624 flops a chain,
        over the 450-flop limit.
      - medium
-     - 24 engine chains of about 416 flops and 31 top chains, 175 scan ports.
+     - 24 engine chains of about 416 flops and 35 top chains, 179 scan ports
+       (31 top chains took 486 and 487 flops on top-route-11).
      - floorplan check (found there, engine-place-1)
    * - 30
      - The partition synthesizes to 2.2 times the planned cell area and

@@ -218,7 +218,7 @@ with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode.
      - Scan ports
    * - ``shift_clk_0``
      - the top, engines 0 and 1
-     - ``scan_in`` and ``scan_out`` bits 0 to 47 and 144 to 174
+     - ``scan_in`` and ``scan_out`` bits 0 to 47 and 144 to 178
    * - ``shift_clk_1``
      - engines 2 and 3
      - bits 48 to 95
@@ -229,14 +229,18 @@ with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode.
      - none, with six engines
      -
 
-- There are 175 chains, one ``scan_in`` and ``scan_out`` pair each: 24 for
-  each engine (bits ``[e*24 +: 24]``) and 31 for the top. They hold 425 to
-  435 flops, within 2.4% of each other (top-signoff-9). The map of chains and
-  phase groups is written from the final layout by ``make scan-chains``.
-- No chain crosses a phase group except through a lockup latch, and none ends
-  on a synchronizer's first stage (top-signoff-9).
-- All 175 chains shifted clean on both final netlists, 870 shifts and 76,720
-  bits compared (top-signoff-9).
+- There are 179 chains, one ``scan_in`` and ``scan_out`` pair each: 24 for
+  each engine (bits ``[e*24 +: 24]``) and 35 for the top. The partition's
+  chains hold 434 and 435 flops (engine-route-4). The top's 15,067 flops of
+  the current RTL took 486 and 487 a chain on the 31 top chains of the
+  earlier ports, over the 450-flop limit (top-route-11); on 35 they come to
+  about 431, and no routed top has them yet. The map of chains and phase
+  groups is written from the final layout by ``make scan-chains``.
+- On the hand-off of the earlier RTL (top-eco-2, 175 chains) the chains held
+  425 to 435 flops, within 2.4%; no chain crossed a phase group except through
+  a lockup latch, none ended on a synchronizer's first stage, and all 175
+  shifted clean on both final netlists, 870 shifts and 76,720 bits compared
+  (top-signoff-9).
 - Four flops are on no chain: the shift-clock divider's two and the two of
   its ``test_mode`` synchronizer.
 - While shifting, the flops behind the fabric and register outputs shift

@@ -233,8 +233,8 @@ block, from the mean clock arrival.
      - 40% of 5 ns
      - chain outputs
 
-``SCAN_PORTS`` is 6 * 24 + 31 = 175. Bits ``[e*24 +: 24]`` are engine e's 24
-chains, on its phase group's shift clock, and bits ``[144 +: 31]`` are the
+``SCAN_PORTS`` is 6 * 24 + 35 = 179. Bits ``[e*24 +: 24]`` are engine e's 24
+chains, on its phase group's shift clock, and bits ``[144 +: 35]`` are the
 top's chains, on ``shift_clk_0``. The chain and phase-group map generated from
 the layout gives each chain's length.
 ``test_mode`` and ``scan_en`` are 0 in functional use and 1 while shifting, and

@@ -606,8 +606,10 @@ Scan chains
 - Chains hold at most 450 flops and are balanced within 10% across both
   levels. They are stitched after placement.
 - A partition has ``SCAN_CHAINS`` = 24 chains with ports on its spine edge,
-  the top ``TOP_SCAN_CHAINS`` = 31, and the block one ``scan_in`` and
-  ``scan_out`` pair per chain, 6 * 24 + 31 = 175 ports.
+  the top ``TOP_SCAN_CHAINS`` = 35, and the block one ``scan_in`` and
+  ``scan_out`` pair per chain, 6 * 24 + 35 = 179 ports.
+- The top's 15,067 scan flops (runs: top-route-11) on 35 chains give about
+  431 flops a chain. On 31 chains they gave 486 and 487, over the limit.
 - No chain crosses a phase group. Where balance would need a crossing, the
   chain passes a lockup latch (``DLLx1``) that is transparent while the
   launching phase is low.

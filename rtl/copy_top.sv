@@ -4,7 +4,7 @@ module copy_top
 #(
   parameter  int ENGINES            = 6,
   localparam int ENGINE_SCAN_CHAINS = 24,
-  localparam int TOP_SCAN_CHAINS    = 31,
+  localparam int TOP_SCAN_CHAINS    = 35,
   localparam int SCAN_PORTS         = ENGINES * ENGINE_SCAN_CHAINS + TOP_SCAN_CHAINS
 ) (
   // FABRIC READ LINKS

@@ -4,7 +4,7 @@ module reset_four_state;
   timeprecision 1ps;
 
   localparam int          ENGINES = 6;
-  localparam int          SCAN_PORTS = 175;
+  localparam int          SCAN_PORTS = 179;
   localparam real         CORE_PERIOD = 0.8888;
   localparam real         MGMT_PERIOD = 4.0;
   localparam real         RESET_LENGTH = 16.0;       // minimum length of either reset

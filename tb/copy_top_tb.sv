@@ -7,7 +7,7 @@ module copy_top_tb;
   import copy_reference_pkg::*;
   import bench_pkg::*;
 
-  localparam int  SCAN_PORTS = 175;      // 24 chains an engine and 31 in the top
+  localparam int  SCAN_PORTS = 179;      // 24 chains an engine and 35 in the top
   localparam real MGMT_PERIOD = 4.0;
   localparam real TEST_PERIOD = 1.25;
   localparam real RESET_LENGTH = 16.0;     // minimum reset length of both domains

@@ -10,6 +10,18 @@ namespace eval ::clock_nets {
   variable copies 0
 }
 
+# The next free name for a copy and its net, past those that an earlier pass on the same database made
+proc ::clock_nets::next_name {} {
+  variable copies
+  set block [ord::get_db_block]
+  while {[$block findInst "clock_net_copy_$copies"] ne "NULL" || [$block findNet "clock_net_copy_${copies}_net"] ne "NULL"} {
+    incr copies
+  }
+  set name "clock_net_copy_$copies"
+  incr copies
+  return $name
+}
+
 proc ::clock_nets::load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -66,8 +78,7 @@ proc ::clock_nets::split {driver net} {
     }
   }
   lassign $best distance sum_x sum_y moved
-  set name "clock_net_copy_$copies"
-  incr copies
+  set name [::clock_nets::next_name]
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -97,8 +108,7 @@ proc ::clock_nets::insert {driver net master fraction} {
   lassign [$driver getLocation] driver_x driver_y
   set x [expr {int($driver_x + $fraction * ($sum_x / [llength $loads] - $driver_x))}]
   set y [expr {int($driver_y + $fraction * ($sum_y / [llength $loads] - $driver_y))}]
-  set name "clock_net_copy_$copies"
-  incr copies
+  set name [::clock_nets::next_name]
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -112,9 +122,42 @@ proc ::clock_nets::insert {driver net master fraction} {
   $buffer setPlacementStatus PLACED
 }
 
-# Target and limit in ps. Nets whose names match a pattern in skip are left alone.
-proc ::clock_nets::repair {target {skip {}} {rounds 10}} {
+# A buffer of the given master at an input port's pin, taking every load of the port's net. The sign-off constraints
+# drive every input through a BUFx4, and on the top that drove the core clock's trunk and its copy, two BUFx24 inputs
+# over some 200 um, at 229.6 and 255.4 ps at SS after routing (top-route-11).
+proc ::clock_nets::insert_at_port {bterm master} {
+  variable copies
   set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set name [::clock_nets::next_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Target and limit in ps. Nets whose names match a pattern in skip are left alone. Each input port named in ports
+# whose net is over the target gets a buffer at its pin, once.
+proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}}} {
+  set block [ord::get_db_block]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock nets: no net on the port $port"
+    }
+  }
   set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
   set buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set driven {}
@@ -125,6 +168,17 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10}} {
     set left {}
     set worst_net ""
     set worst 0.0
+    foreach port $ports {
+      set bterm [$block findBTerm $port]
+      set net [$bterm getNet]
+      set slew [::clock_nets::load_slew $net]
+      if {$slew > $target && [lsearch -exact $driven $port] < 0} {
+        incr over
+        ::clock_nets::insert_at_port $bterm $buffer
+        lappend driven $port
+        incr changed
+      }
+    }
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
         continue

@@ -61,7 +61,8 @@ proc ::top_cts::cell_location {name} {
 # CLOCK NET SLEW
 # Before any balancing, since a copied buffer or a larger gate changes the arrivals below it (clock_nets.tcl).
 source $::env(PROJECT_ROOT)/flow/common/clock_nets.tcl
-::clock_nets::repair 55
+set clock_ports {core_clk mgmt_clk test_clk}
+::clock_nets::repair 55 {} 10 $clock_ports
 
 # PARTITION CLOCK PINS
 # The partitions' own trees take ENGINE_CLOCK_LATENCY from the clock pin to their registers (mean, per corner), so a
@@ -513,6 +514,13 @@ for {set round 0} {$round < 4} {incr round} {
 # The port budgets follow the balanced tree.
 ::top_cts::read_constraints budgets
 estimate_parasitics -placement
+
+# CLOCK NET SLEW AGAIN
+# A delay chain's last buffer, a BUFx4, drives what the net in front of it drove: on top-route-11 one in front of a
+# tap drove three BUFx24 copies up to 90 um away, at 115.7 ps on its output and 134.1 ps at the copies after routing.
+# The pass runs again once the balancing is done. A split keeps the depth, so the arrivals move by a few ps, which the
+# result below shows.
+::clock_nets::repair 55 {} 10 $clock_ports
 
 # RESULT PER CORNER
 set pins [::top_cts::engine_pins]
