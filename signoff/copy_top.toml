@@ -20,6 +20,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "copy_engine"
+# The partition's functional run, under make signoff's own folder for it. Left to find the run itself, the command
+# took the partition's shift run, 26.25 mW, for each copy in the functional workload (top-route-11's sign-off).
+report = "build/signoff/copy_engine/report.json"
 lef = "$engine_views/copy_engine.lef"
 gds = "build/copy_engine/results/asap7/copy_engine/eco/6_final.gds"
 lib = { slow = "$engine_views/copy_engine_slow.lib", typical = "$engine_views/copy_engine_typical.lib", fast = "$engine_views/copy_engine_fast.lib" }

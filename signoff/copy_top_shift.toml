@@ -8,6 +8,6 @@ mode = "shift"
 workload = "test=shift"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-# Each partition draws its own shift workload's power, 26.54 mW in engine-eco-3's shift run. Left to itself the command
-# gives each copy the partition's functional run, 76.52 mW. The staging SRAMs lie inside the partitions.
-macro_mw.copy_engine = 26.54
+# Each partition draws its own shift workload's power, 26.25 mW in engine-eco-6's shift run. The top's configuration
+# points the command at the partition's functional run. The staging SRAMs lie inside the partitions.
+macro_mw.copy_engine = 26.25

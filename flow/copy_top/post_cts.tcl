@@ -62,7 +62,17 @@ proc ::top_cts::cell_location {name} {
 # Before any balancing, since a copied buffer or a larger gate changes the arrivals below it (clock_nets.tcl).
 source $::env(PROJECT_ROOT)/flow/common/clock_nets.tcl
 set clock_ports {core_clk mgmt_clk test_clk}
-::clock_nets::repair 55 {} 10 $clock_ports
+# The pass reads the clock wires at the platform's clock wire resistance, 2.7 times M5's, while the balancing keeps
+# M5's. On top-route-11's routed top the management tree's nets read 2.3 to 2.6 times their slew at M5's resistance
+# (clkbuf_1_1_0_mgmt_clock_regs/A 41.9 ps at the tree stage, 110.2 ps after routing, at SS), and nets whose slew the
+# driver sets read about the same.
+proc ::top_cts::clock_slew_pass {ports} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  ::clock_nets::repair 55 {} 10 $ports
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+::top_cts::clock_slew_pass $clock_ports
 
 # PARTITION CLOCK PINS
 # The partitions' own trees take ENGINE_CLOCK_LATENCY from the clock pin to their registers (mean, per corner), so a
@@ -520,7 +530,7 @@ estimate_parasitics -placement
 # tap drove three BUFx24 copies up to 90 um away, at 115.7 ps on its output and 134.1 ps at the copies after routing.
 # The pass runs again once the balancing is done. A split keeps the depth, so the arrivals move by a few ps, which the
 # result below shows.
-::clock_nets::repair 55 {} 10 $clock_ports
+::top_cts::clock_slew_pass $clock_ports
 
 # RESULT PER CORNER
 set pins [::top_cts::engine_pins]
