@@ -801,6 +801,32 @@ that covers each row, and says where neither exists yet.
        again from their global route, with the cells where they stand: one
        attempt, clean, 1 h in all (engine-eco-5).
      - engine-route-3, engine-eco-5
+   * - 59
+     - On the current RTL's routed top every corner and mode fails the
+       constraints' 72 ps clock path transition: 255.4 ps at func SS at the
+       core clock trunk's copy, driven straight from the ``core_clk`` port
+       over about 200 um, 252.9 ps at the management clock's first buffer,
+       and 134.1 ps behind a delay chain's BUFx4 that the balancing put in
+       after the tree stage's slew pass.
+     - high
+     - The management tree's nets read 2.3 to 2.6 times their tree stage
+       estimate after routing, which took M5's wire resistance; the
+       platform's clock wire resistance is 2.7 times that. The slew pass now
+       reads the clock wires at the platform's resistance, gives an input
+       clock port over its target a BUFx24 at its pin, and runs again once
+       the balancing is done; on top-route-11's tree stage database it then
+       closes in five rounds with no net over 55 ps. Open until a routed top
+       is measured with it.
+     - top-route-11 (``make clock-slew`` on the routed layout), top-route-12
+   * - 60
+     - The top's functional sign-off counted each partition at the 26.25 mW
+       of its shift run, not its functional 75.99 mW, so its static drop of
+       1.30% on top-route-11 is not the functional drop.
+     - medium
+     - The top's configuration names the partition's functional run
+       (``report`` of its macro entry); the shift configuration keeps its
+       own figure for the partitions.
+     - top-route-11 (sign-off command's power and IR groups)
    * - A1
      - Taps balanced at the partitions' clock muxes leave each engine's
        boundary flops later than the top's stage flops by the mux, the root
@@ -822,10 +848,14 @@ that covers each row, and says where neither exists yet.
        core registers span 1,068.1 to 1,148.1 ps at WC against the
        partitions' 1,087.0 to 1,102.5 ps (mean insertion 1,087.6 ps), but
        at BC the top's registers stand 17 to 86 ps after the partitions',
-       and hold repair still takes about 11,000 buffers (top-route-9). Open
-       until a top routes with it.
-     - top-route-8, top-route-9 (tree stage, flow's view); hierarchy skew
-       on a routed top not yet run
+       and hold repair still takes about 11,000 buffers (top-route-9). On
+       the current RTL the top's core registers span 1,007.6 to 1,161.2 ps at
+       WC against the partitions' 1,018.9 to 1,031.1 ps, with 1,753 delay
+       buffers, and the routed top's port skew reads 125.1 ps at SS against
+       44.4 ps in the sign-off command, before any ECO (top-route-11). Open.
+     - top-route-8, top-route-9 (tree stage, flow's view), top-route-11
+       (port skew on a routed top); hierarchy skew on a routed top of the
+       current RTL not yet run
    * - A2
      - Engine 0's header valid needs about 1,230 ps where its 640 um of
        repeated wire costs about 375 to 475 ps; a relay halfway still ends
@@ -844,9 +874,13 @@ that covers each row, and says where neither exists yet.
        on a read stage's beat gate enable from ``fab_rd_valid`` (fourth
        run). The read stages' beat registers now load every cycle without
        that gate (runs/rtl-freeze.rst); the bench passes on it (mutants_r1
-       in engine-eco-5).
-     - bench-6 (stall run), top-route-8, top-route-9; the command's setup on
-       a routed top not yet run
+       in engine-eco-5). Global routing now weighs each layer's resistance
+       on the critical nets: on top-route-11 setup at WC at global route
+       went from -242.7 ps, with the long links on M2 and M3, to -162.4 ps.
+       The routed top of the current RTL misses setup by 132.8 ps at SS in
+       the sign-off command, on engine 4's read stage data into the
+       partition, before any ECO (top-route-11). Open.
+     - bench-6 (stall run), top-route-8, top-route-9, top-route-11
    * - A3
      - ``fab_wr_data`` from engine 4's east stage misses its 450 ps output
        budget by 92.3 ps through the stage's read multiplexer.
@@ -863,7 +897,8 @@ that covers each row, and says where neither exists yet.
        inputs; with each engine's write stage in a region level with its
        own pins, -62.7 ps on 12 endpoints (top-route-8).
      - bench-6 (stall run and workload), top-route-8; the command's output
-       setup on a routed top not yet run
+       setup on a routed top of the current RTL not yet read apart from the
+       worst path (top-route-11's worst is a read stage's data)
    * - A4
      - The outline goals were set at the built outlines with under 40 um2
        of margin, less than one grid step of the partition.

@@ -445,12 +445,23 @@ misses below stand as open items with their figures.
      - top-signoff-9
    * - Clock slew at every clock tree pin, the top
      - 188.4 to 193.8 ps on top-eco-2's layout against the constraints' 72 ps
-       (own script). The partition's hand-off passes, 54.2 ps at SS
+       (own script; that layout's pins were not kept). On the current RTL's
+       routed top, before any ECO, 255.4 ps at func SS at
+       ``clock_net_copy_73/A``, a copy of the core clock's trunk buffer that
+       the ``core_clk`` port drove over about 200 um; 18 pins over (own
+       script, top-route-11). The partition's hand-off passes, 54.2 ps at SS
        (engine-route-4).
-     - top-signoff-9
+     - top-signoff-9, top-route-11
    * - Data slew at the top
      - 92 pins over 320 ps at SS, worst 466.9 ps
      - top-signoff-9
+   * - The top on the current RTL
+     - routed once, before any ECO, and not a hand-off: LVS finds one short
+       (VDD to a signal net that global routing sent over engine 0), its 31
+       top chains held 486 and 487 flops against 450, setup -132.8 ps and
+       hold -118.3 ps at func SS (sign-off command). DRC and the routing
+       check were not run on it.
+     - top-route-11
 
 Idle power (top-signoff-5), DRC, LVS and the routing check (top-signoff-9)
 pass. DRC ran in 684 of the die's 3,420 windows.

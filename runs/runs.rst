@@ -600,3 +600,13 @@ measure the figure.
      - \-
      - \-
      - top-route-10.rst
+   * - top-route-11
+     - copy_top
+     - the RTL of bench-7 from synthesis to the final report on the partition's hand-off views; one short on the global route's overflowed net; chains over the length limit; clock slew 255.4 ps against 72 ps; sign-off in part
+     - -132.8 (sign-off command)
+     - -56,130 (sign-off command)
+     - -118.3 (SS, sign-off command)
+     - 261
+     - 14
+     - 16,236 (top's cells, sign-off command)
+     - top-route-11.rst

@@ -93,21 +93,9 @@ proc ::clock_nets::split {driver net} {
   $copy setPlacementStatus PLACED
 }
 
-# A buffer of the given master that takes every load of the net, at a point between the driver and the loads' centre
-proc ::clock_nets::insert {driver net master fraction} {
-  variable copies
+# A buffer of the given master at (x, y) that the net drives, and that takes the given loads of it on a net of its own
+proc ::clock_nets::place_buffer {master net loads x y} {
   set block [ord::get_db_block]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [::clock_nets::location $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  set x [expr {int($driver_x + $fraction * ($sum_x / [llength $loads] - $driver_x))}]
-  set y [expr {int($driver_y + $fraction * ($sum_y / [llength $loads] - $driver_y))}]
   set name [::clock_nets::next_name]
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -122,11 +110,26 @@ proc ::clock_nets::insert {driver net master fraction} {
   $buffer setPlacementStatus PLACED
 }
 
+# A buffer of the given master that takes every load of the net, at a point between the driver and the loads' centre
+proc ::clock_nets::insert {driver net master fraction} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [::clock_nets::location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set x [expr {int($driver_x + $fraction * ($sum_x / [llength $loads] - $driver_x))}]
+  set y [expr {int($driver_y + $fraction * ($sum_y / [llength $loads] - $driver_y))}]
+  ::clock_nets::place_buffer $master $net $loads $x $y
+}
+
 # A buffer of the given master at an input port's pin, taking every load of the port's net. The sign-off constraints
 # drive every input through a BUFx4, and on the top that drove the core clock's trunk and its copy, two BUFx24 inputs
 # over some 200 um, at 229.6 and 255.4 ps at SS after routing (top-route-11).
 proc ::clock_nets::insert_at_port {bterm master} {
-  variable copies
   set block [ord::get_db_block]
   set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
@@ -134,18 +137,7 @@ proc ::clock_nets::insert_at_port {bterm master} {
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  set name [::clock_nets::next_name]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  ::clock_nets::place_buffer $master $net $loads $x $y
 }
 
 # Target and limit in ps. Nets whose names match a pattern in skip are left alone. Each input port named in ports

@@ -24,9 +24,12 @@ status now leaves its engine only after the ports have taken the descriptor's
 last write beat and header, the PI step no longer waits for a beat beyond its
 sector, and the register port keeps a reset's report through a withheld W1C.
 The bench passes on it with 0.9996 beats a cycle (bench-7). **The top's
-hand-off layout (top-eco-2) is of the RTL before these changes**; tops on the
-current RTL reach global route but are not yet routed in detail (top-route-9,
-top-route-10).
+hand-off layout (top-eco-2) is of the RTL before these changes**. The current
+RTL's top has been routed once (top-route-11), with one short, its chains over
+the length limit and its clock tree pins over the clock path limit, and was
+not carried to an ECO; the top now has 35 chains of its own (179 scan ports)
+and a tree stage that holds the clock ports and the balanced tree to its slew
+target, and top-route-12 lays them out.
 
 The partition is laid out on the current RTL and routed to GDS, and its ECO
 is the hand-off (engine-eco-6, engine-route-4). Under the sign-off command, in
@@ -64,14 +67,14 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +13.4 ps routed, after the ECO's threshold swap (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage; top on the current RTL -258.3 ps at global route on early partition views (a probe, WC) | engine-route-4, top-signoff-9, top-route-10 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +13.4 ps routed, after the ECO's threshold swap (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage; top on the current RTL -132.8 ps routed before any ECO (sign-off command, SS), -175.7 ps flat | engine-route-4, top-signoff-9, top-route-11 |
 | Hold at SS and FF, both modes | partition +17.5 ps (SS) and +1.9 ps (FF), both modes (sign-off command, engine-route-4); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-route-4, top-signoff-9 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9996 (workload, current RTL) | bench-7 |
 | Skew 80 ps in a partition, 100 ps across the hierarchy | partition 38.4 ps SS, 39.8 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top of the earlier RTL (own script) | engine-route-4, top-signoff-9 |
-| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top) | engine-route-4, top-signoff-9 |
+| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top); the current RTL's routed top 255.4 ps at func SS at `clock_net_copy_73/A`, behind the `core_clk` port, 18 pins over (own script) | engine-route-4, top-signoff-9, top-route-11 |
 | SLVT at most 25% of cells | partition 22.5% (routed, after the threshold swap), top about 10% after placement | engine-route-4, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.8% at the start | engine-route-4 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off | top-signoff-9, engine-route-4 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off; on the current RTL the top's 31 chains took 486 and 487 (fail), and its 35 chains now stitch at 430 and 431 | top-signoff-9, engine-route-4, top-route-11, top-route-12 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists of the earlier RTL; the partition's 24 on its hand-off | top-signoff-9, engine-route-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets, current RTL | engine-route-4 |
 | Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-route-4, top-signoff-9 |
@@ -104,15 +107,17 @@ Since top-signoff-9:
 - The top's global route finishes with 0 to 3 overflows once the tree's
   non-default rules are taken off (GRT-0183 before, top-route-8 to
   top-route-10).
-- Setup at the top's global route on the current RTL misses by 258.3 ps at
-  WC on the read stages' ready registers, fed from the reset control's
-  synchronizer, and by up to 184 ps on the west engines' write stages; hold
-  repair takes about 11,000 buffers, mostly between the partitions' outputs
-  and the link stages. The management clock net leaves the tree stage at
-  295 ps of edge, which its slew pass does not mend (top-route-10).
-- The next runs: the top on the current RTL from engine-eco-6's views,
-  judged at global route, then its detailed route, ECO and sign-off in both
-  workloads; and the long links' layers (row A2).
+- The current RTL's top was routed in detail once (top-route-11), with
+  global routing weighing each layer's resistance on the critical nets
+  (setup at WC at global route -162.4 ps against -242.7 ps with the stock
+  layer assignment). Before any ECO the sign-off command reads setup
+  -132.8 ps and hold -118.3 ps at func SS, port skew 125.1 ps, and one
+  short in LVS, on a net that global routing sent over engine 0; its 31 top
+  chains held 486 and 487 flops, and its clock tree pins read up to
+  255.4 ps (own scripts). DRC and the routing check were not run on it.
+- The next runs: top-route-12 to its final report, its ECO (which must take
+  any net off the partitions and hold the clock tree pins to 72 ps on the
+  routed parasitics), and sign-off in both workloads.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
