@@ -141,8 +141,11 @@ proc ::clock_nets::insert_at_port {bterm master} {
 }
 
 # Target and limit in ps. Nets whose names match a pattern in skip are left alone. Each input port named in ports
-# whose net is over the target gets a buffer at its pin, once.
-proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}}} {
+# whose net is over the target gets a buffer at its pin, once. With a master in upsize, a weaker buffer whose single
+# load is over the target takes that master before any buffer goes in after it: a BUFx4 delay buffer kept its own
+# edge over the target while ten BUFx24 went in after it one by one, each halfway to the last, and the registers behind
+# them came up to 250 ps late (top-route-12, first tree stage).
+proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} {
   set block [ord::get_db_block]
   foreach port $ports {
     set bterm [$block findBTerm $port]
@@ -202,6 +205,9 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}}} {
         }
       } elseif {[string match BUF* $master] && [$driver findITerm A] ne "NULL" && $loads >= 2} {
         ::clock_nets::split $driver $net
+        incr changed
+      } elseif {[string match BUF* $master] && $loads == 1 && $upsize ne "" && $master ne $upsize} {
+        $driver swapMaster [[ord::get_db] findMaster $upsize]
         incr changed
       } elseif {[string match BUF* $master] && $loads == 1} {
         ::clock_nets::insert $driver $net $buffer 0.5

@@ -68,7 +68,7 @@ set clock_ports {core_clk mgmt_clk test_clk}
 # driver sets read about the same.
 proc ::top_cts::clock_slew_pass {ports} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  ::clock_nets::repair 55 {} 10 $ports
+  ::clock_nets::repair 55 {} 10 $ports BUFx24_ASAP7_75t_L
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
