@@ -1,0 +1,99 @@
+Top route 12: 35 top chains and the clock ports under the slew pass
+===================================================================
+
+The top on the RTL of bench-7 with 35 chains of its own (179 scan ports),
+from synthesis to the final report, around the partition's hand-off
+engine-eco-6 (its views and GDS). ``make -f flow/copy_top.mk
+copy_top-final COPY_TOP_CPUS=0-7 COPY_TOP_THREADS=8`` in ``build/copy_top``.
+Changes against top-route-11:
+
+- ``TOP_SCAN_CHAINS`` is 35 (commit "Top: 35 chains of its own").
+- The tree stage's clock net slew pass gives an input clock port over its
+  target a BUFx24 at its pin, runs again once the balancing is done, and
+  reads the clock wires at the platform's clock wire resistance instead of
+  M5's (commit "Top tree stage: the clock net slew pass reads clock wires at
+  the platform's clock wire resistance"), and a weaker buffer whose single
+  load is over the target takes a BUFx24 before any buffer goes in after it
+  (commit "Clock net slew pass: on the top, a weaker buffer ...").
+
+The tree stage was started four times. The first, with M5's resistance in
+the pass, was stopped in its leaf rounds once the routed top-route-11 had
+shown the management tree's nets at 2.3 to 2.6 times their estimate. The
+second ran to its hold repair: its pass after the balancing put ten BUFx24
+one after another behind each of two BUFx4 delay buffers, each halfway to the
+last (``clock_net_copy_300`` to ``_319``), since the delay buffer's own edge
+kept its net over the target, and left the management registers at 1,023 to
+1,269 ps at WC (top-route-11: 895.3 to 933.8 ps). The third was stopped a few
+minutes in, since it had read an intermediate version of that fix. The
+figures below are of the fourth.
+
+Placement
+---------
+
+.. code-block:: text
+
+   Scan stitch: 15067 flops in 35 chains of 430 to 431, 35 ties removed
+
+Setup before the placement's repair read -177.8 ps at the flow's estimate
+(top-route-11: -111.1 ps), and +0.3 ps after it (top-route-11: -27.7 ps).
+
+Tree stage
+----------
+
+37 min 16 s (the fourth start). The partitions' clock pins stand at 590.7 to
+605.8 ps at WC after the pin chains. Balanced against the partition's own
+latency:
+
+.. code-block:: text
+
+   Clock tree: core_clk registers 1018.7 to 1100.6 ps, mean 1050.5 ps; partitions' registers 1071.5 to 1086.2 ps (WC)
+   Clock tree: mgmt_clk registers 1001.7 to 1222.0 ps, mean 1061.3 ps; partitions' registers 1071.5 to 1086.2 ps (WC)
+   Clock tree: core_clk registers 658.5 to 708.4 ps, mean 676.2 ps; partitions' registers 662.2 to 669.0 ps (BC)
+   Clock tree: mgmt_clk registers 574.2 to 723.1 ps, mean 609.2 ps; partitions' registers 662.2 to 669.0 ps (BC)
+   Clock tree: 1347 delay buffers
+
+Against top-route-11 the top's core registers span 81.9 ps at WC instead of
+153.6 ps, but the management registers span 220.3 ps instead of 38.5 ps;
+the cause of the late management registers was not read in this session.
+
+The clock net slew pass before the balancing ran its ten rounds and left
+eight nets over 55 ps; after the balancing it closed in four rounds with
+seven left, all of them the outputs of the clock muxes (``AO22x2``: the
+management mux at 350.2 ps with four loads, the partitions' muxes at 100.1
+to 156.8 ps with one). Their slew in the pass's estimate comes through the
+muxes' select and shift clock inputs, whose nets the design repair buffers
+only after the tree stage; on top-route-11's routed layout no mux output
+load was among the 40 worst clock tree pins (51.5 ps and up), which is why
+the pass leaves them.
+
+The stage's setup repair ended at -92.6 ps on engine 1's write stage load
+select (2,198 endpoints; top-route-11: -66.7 ps), and its hold repair at
+-158.7 ps on the register port's write data, behind ``reg_wdata``, after 131
+hold buffers with 11,741 endpoints under the 6 ps margin at the start
+(top-route-11: -80.3 ps after 18 buffers, 12,631 endpoints). Hold is left to
+the ECO, as on every top since top-route-7.
+
+Global route
+------------
+
+38 min 14 s with the resistance-aware layer assignment. No overflow (M2
+32.3%, M5 6.1%, M6 22.0%, M7 6.5%; top-route-11: 261 overflows, all on one
+net). A probe on the global route's parasitics, both corners loaded, clock
+wires on M5 as at the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-12
+     - top-route-11 (second route)
+   * - Setup WC (TNS)
+     - -108.0 ps (-84.3 ns)
+     - -162.4 ps (-148.5 ns)
+   * - Hold WC / BC
+     - -157.8 / -133.9 ps
+     - -122.1 / -81.9 ps
+
+The worst setup paths end in engine 1's write stage entries (-108.0 ps) and
+engine 0's header stage entries (-104.3 ps). With no overflow and setup
+within the ECO's reach of earlier tops, the detailed route was started.
