@@ -825,7 +825,8 @@ that covers each row, and says where neither exists yet.
      - medium
      - The top's configuration names the partition's functional run
        (``report`` of its macro entry); the shift configuration keeps its
-       own figure for the partitions.
+       own figure for the partitions. Run so on top-route-11, the drop is
+       1.52% on VDD and 1.86% on VSS against 1.8%.
      - top-route-11 (sign-off command's power and IR groups)
    * - A1
      - Taps balanced at the partitions' clock muxes leave each engine's

@@ -199,8 +199,10 @@ session before they finished, and are not run on this layout.
    * - ir
      - 1.30% (9.1 mV), under the 1.8% limit, but with each partition at the
        26.25 mW of its shift run: the command took that run for the
-       functional workload, so the figure is not the functional drop. The
-       configuration now names the partition's functional run.
+       functional workload, so the figure is not the functional drop. Run
+       again with the configuration naming the partition's functional run
+       (``top11_ir``, 75.99 mW each, 547.2 mW in all): VDD 1.52% (10.6 mV),
+       VSS 1.86% (13.0 mV), both at ``u_engine_2``, against 1.8%.
    * - slack
      - func SS setup -132.8 ps (engine 4's read stage ``rd_data[20]`` into
        the partition, 1,875 endpoints); func hold -118.3 ps at SS,

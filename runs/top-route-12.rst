@@ -95,5 +95,5 @@ wires on M5 as at the tree stage:
      - -122.1 / -81.9 ps
 
 The worst setup paths end in engine 1's write stage entries (-108.0 ps) and
-engine 0's header stage entries (-104.3 ps). With no overflow and setup
-within the ECO's reach of earlier tops, the detailed route was started.
+engine 0's header stage entries (-104.3 ps). With no overflow, the detailed
+route was started; the ECO repairs slew and hold, not setup.

@@ -77,7 +77,7 @@ has a typical-only view, so every figure through it is an estimate.
 | Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off; on the current RTL the top's 31 chains took 486 and 487 (fail), and its 35 chains now stitch at 430 and 431 | top-signoff-9, engine-route-4, top-route-11, top-route-12 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists of the earlier RTL; the partition's 24 on its hand-off | top-signoff-9, engine-route-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets, current RTL | engine-route-4 |
-| Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command) | engine-route-4, top-signoff-9 |
+| Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command); the current RTL's routed top before any ECO 1.52% VDD and 1.86% VSS, shift workload 0.65% (sign-off command) | engine-route-4, top-signoff-9, top-route-11 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 25 of 30 and 18 of 20, the five survivors reaching no port (mutant-tests-3); 100% of lines and branches | bench-7, mutant-tests-3 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
