@@ -815,9 +815,13 @@ that covers each row, and says where neither exists yet.
        reads the clock wires at the platform's resistance, gives an input
        clock port over its target a BUFx24 at its pin, and runs again once
        the balancing is done; on top-route-11's tree stage database it then
-       closes in five rounds with no net over 55 ps. Open until a routed top
-       is measured with it.
-     - top-route-11 (``make clock-slew`` on the routed layout), top-route-12
+       closes in five rounds with no net over 55 ps. Open: the next routed top
+       reads 89.1 ps at SS with 7 pins over and 72.6 ps at TT with 1, within
+       the limit at FF (top-route-12, before any ECO); five of the seven are
+       on a delay chain whose BUFx4 the pass split into BUFx4 copies, which
+       load the BUFx4 in front of it.
+     - top-route-11, top-route-12 (``make clock-slew`` on the routed
+       layouts)
    * - 60
      - The top's functional sign-off counted each partition at the 26.25 mW
        of its shift run, not its functional 75.99 mW, so its static drop of

@@ -449,9 +449,11 @@ misses below stand as open items with their figures.
        routed top, before any ECO, 255.4 ps at func SS at
        ``clock_net_copy_73/A``, a copy of the core clock's trunk buffer that
        the ``core_clk`` port drove over about 200 um; 18 pins over (own
-       script, top-route-11). The partition's hand-off passes, 54.2 ps at SS
-       (engine-route-4).
-     - top-signoff-9, top-route-11
+       script, top-route-11). With the tree stage's slew pass on the clock
+       ports and after the balancing, 89.1 ps at SS on a delay chain's split
+       copies, 7 pins over (top-route-12, before any ECO). The partition's
+       hand-off passes, 54.2 ps at SS (engine-route-4).
+     - top-signoff-9, top-route-11, top-route-12
    * - Data slew at the top
      - 92 pins over 320 ps at SS, worst 466.9 ps
      - top-signoff-9

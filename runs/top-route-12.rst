@@ -97,3 +97,81 @@ wires on M5 as at the tree stage:
 The worst setup paths end in engine 1's write stage entries (-108.0 ps) and
 engine 0's header stage entries (-104.3 ps). With no overflow, the detailed
 route was started; the ECO repairs slew and hold, not setup.
+
+Detailed route
+--------------
+
+Six iterations, 2 hours 7 minutes 34 seconds on eight threads, 37.2 GB at
+the peak (top-route-11: 2 hours 21 minutes 56 seconds, 37.9 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 26,826
+     - 5,374
+     - 4,128
+     - 294
+     - 65
+     - 2
+
+The two markers left (``5_route_drc.rpt``) stand side by side in the
+descriptor queue at (414 to 417, 152 to 153) um: an M2 short between two of
+the queue's signal nets (``u_descriptor_dispatch/u_queue/_1175_`` and
+``_1177_``) and an M3 spacing between VSS and a leaf net of the dispatch's
+data clock. The short makes this layout no hand-off; the ECO stage routes
+every net again from its guides.
+
+Clock slew on the routed layout
+-------------------------------
+
+``make -f flow/checks_own.mk clock-slew CHECKS_SLEW_LEVELS=copy_top`` on this
+layout's route stage results (``CHECKS_TOP_RESULTS``), one mode and corner a
+call, six side by side; 22,877 clock tree pins in ``func``, 22,699 in
+``shift``. Against the constraints' 72 ps clock path limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - 89.1 ps, 7 pins over (fail)
+     - 72.6 ps, 1 pin over (fail)
+     - 71.7 ps (pass)
+   * - shift
+     - 89.1 ps, 7 pins over (fail)
+     - 72.6 ps, 1 pin over (fail)
+     - 71.7 ps (pass)
+
+top-route-11 read 255.4 ps at SS with 18 pins over. The worst register or
+macro clock pin is 54.3 ps at ``u_engine_4/clk``.
+
+.. code-block:: text
+
+   89.1 ps  clock_net_copy_299/A (BUFx4_ASAP7_75t_R)
+   88.4 ps  clock_net_copy_295/A (BUFx24_ASAP7_75t_L)
+   87.3 ps  clock_net_copy_298/A (BUFx4_ASAP7_75t_R)
+   85.2 ps  clock_delay_buffer_134226434/A (BUFx4_ASAP7_75t_R)
+   85.0 ps  clock_delay_buffer_134126433/Y (BUFx4_ASAP7_75t_R)
+   75.8 ps  clock_net_copy_244/A (BUFx24_ASAP7_75t_L)
+   74.6 ps  clock_net_copy_223/A (BUFx24_ASAP7_75t_L)
+
+Five of the seven stand on one delay chain of the balancing: its BUFx4
+``clock_delay_buffer_134126433`` drove several loads, so the pass split it
+into copies of itself (``clock_net_copy_298`` and ``_299`` are BUFx4 too),
+each on the net of the BUFx4 in front of it, which then drives the original
+and its copies. The pass sizes a weak buffer up only where it has a single
+load; a weak buffer with several loads is split instead, and the split loads
+the weak buffer in front of it. The last two are BUFx24 copies at 74.6 and
+75.8 ps. The ports, the management tree and the single-load delay buffers
+that failed on top-route-11 are within the limit here.

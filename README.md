@@ -25,11 +25,13 @@ last write beat and header, the PI step no longer waits for a beat beyond its
 sector, and the register port keeps a reset's report through a withheld W1C.
 The bench passes on it with 0.9996 beats a cycle (bench-7). **The top's
 hand-off layout (top-eco-2) is of the RTL before these changes**. The current
-RTL's top has been routed once (top-route-11), with one short, its chains over
-the length limit and its clock tree pins over the clock path limit, and was
-not carried to an ECO; the top now has 35 chains of its own (179 scan ports)
-and a tree stage that holds the clock ports and the balanced tree to its slew
-target, and top-route-12 lays them out.
+RTL's top has been routed twice. The first (top-route-11), with one short,
+its chains over the length limit and its clock tree pins up to 255.4 ps, was
+not carried to an ECO. The second (top-route-12), with 35 top chains (179
+scan ports) and the tree stage's slew pass on the clock ports and after the
+balancing, is routed to its final report with two detailed-route markers, one
+of them a short, and clock tree pins up to 89.1 ps; its ECO and sign-off are
+not yet run.
 
 The partition is laid out on the current RTL and routed to GDS, and its ECO
 is the hand-off (engine-eco-6, engine-route-4). Under the sign-off command, in
@@ -71,7 +73,7 @@ has a typical-only view, so every figure through it is an estimate.
 | Hold at SS and FF, both modes | partition +17.5 ps (SS) and +1.9 ps (FF), both modes (sign-off command, engine-route-4); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-route-4, top-signoff-9 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9996 (workload, current RTL) | bench-7 |
 | Skew 80 ps in a partition, 100 ps across the hierarchy | partition 38.4 ps SS, 39.8 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top of the earlier RTL (own script) | engine-route-4, top-signoff-9 |
-| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top); the current RTL's routed top 255.4 ps at func SS at `clock_net_copy_73/A`, behind the `core_clk` port, 18 pins over (own script) | engine-route-4, top-signoff-9, top-route-11 |
+| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top); the current RTL's routed tops before any ECO 255.4 ps at func SS at `clock_net_copy_73/A`, behind the `core_clk` port, 18 pins over, then 89.1 ps at `clock_net_copy_299/A` on a delay chain's split copies, 7 pins over, with the tree stage's slew pass on the clock ports and after the balancing (own script) | engine-route-4, top-signoff-9, top-route-11, top-route-12 |
 | SLVT at most 25% of cells | partition 22.5% (routed, after the threshold swap), top about 10% after placement | engine-route-4, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.8% at the start | engine-route-4 |
 | Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off; on the current RTL the top's 31 chains took 486 and 487 (fail), and its 35 chains now stitch at 430 and 431 | top-signoff-9, engine-route-4, top-route-11, top-route-12 |
@@ -115,9 +117,15 @@ Since top-signoff-9:
   short in LVS, on a net that global routing sent over engine 0; its 31 top
   chains held 486 and 487 flops, and its clock tree pins read up to
   255.4 ps (own scripts). DRC and the routing check were not run on it.
-- The next runs: top-route-12 to its final report, its ECO (which must take
-  any net off the partitions and hold the clock tree pins to 72 ps on the
-  routed parasitics), and sign-off in both workloads.
+- top-route-12 routes with no global route overflow and setup at WC of
+  -108.0 ps at global route (a probe); its detailed route leaves two markers,
+  one an M2 short in the descriptor queue, and its clock tree pins read up to
+  89.1 ps at SS (7 pins over) and 72.6 ps at TT (own script). The management
+  registers span 220 ps at the tree stage (38.5 ps on top-route-11), a cause
+  not yet read.
+- The next runs: top-route-12's ECO (routing every net again, and holding
+  the clock tree pins to 72 ps on the routed parasitics), then sign-off in
+  both workloads.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
