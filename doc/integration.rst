@@ -233,8 +233,10 @@ with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode.
   each engine (bits ``[e*24 +: 24]``) and 35 for the top. The partition's
   chains hold 434 and 435 flops (engine-route-4). The top's 15,067 flops of
   the current RTL took 486 and 487 a chain on the 31 top chains of the
-  earlier ports, over the 450-flop limit (top-route-11); on 35 they come to
-  about 431, and no routed top has them yet. The map of chains and phase
+  earlier ports, over the 450-flop limit (top-route-11); on 35 the routed
+  top's 179 chains hold 430 to 435 flops across both levels, within 1.2%,
+  with no crossing and none ending on a synchronizer (top-route-12, before
+  its ECO). The map of chains and phase
   groups is written from the final layout by ``make scan-chains``.
 - On the hand-off of the earlier RTL (top-eco-2, 175 chains) the chains held
   425 to 435 flops, within 2.4%; no chain crossed a phase group except through

@@ -610,3 +610,13 @@ measure the figure.
      - 14
      - 16,236 (top's cells, sign-off command)
      - top-route-11.rst
+   * - top-route-12
+     - copy_top
+     - the RTL of bench-7 with 35 top chains, the tree stage's slew pass on the clock ports and after the balancing, from synthesis to the final report; clock tree pins 89.1 ps at SS (7 over 72 ps)
+     - -108.0 (global route, a probe, WC)
+     - -84,346.3 (global route, a probe, WC)
+     - -157.8 (global route, a probe, WC)
+     - 0
+     - 2
+     - \-
+     - top-route-12.rst

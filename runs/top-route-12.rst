@@ -175,3 +175,15 @@ load; a weak buffer with several loads is split instead, and the split loads
 the weak buffer in front of it. The last two are BUFx24 copies at 74.6 and
 75.8 ps. The ports, the management tree and the single-load delay buffers
 that failed on top-route-11 are within the limit here.
+
+Scan chains
+-----------
+
+``make -f flow/checks_scan.mk copy_top-scan-chains`` on this layout's final
+database: every check passes. 179 chains traced from ``scan_in`` to
+``scan_out``, 15,067 top flops on them and 4 off by design, no flop with its
+SE pin off ``scan_en``, no crossing between phase groups and no lockup latch,
+no chain ending on a synchronizer's first stage; 430 to 435 flops across
+both levels, the longest 1.2% over the shortest (top-route-11: 434 to 487,
+12.2%). The map it writes is not committed, since the top's hand-off is
+still top-eco-2.

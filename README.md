@@ -76,7 +76,7 @@ has a typical-only view, so every figure through it is an estimate.
 | Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top); the current RTL's routed tops before any ECO 255.4 ps at func SS at `clock_net_copy_73/A`, behind the `core_clk` port, 18 pins over, then 89.1 ps at `clock_net_copy_299/A` on a delay chain's split copies, 7 pins over, with the tree stage's slew pass on the clock ports and after the balancing (own script) | engine-route-4, top-signoff-9, top-route-11, top-route-12 |
 | SLVT at most 25% of cells | partition 22.5% (routed, after the threshold swap), top about 10% after placement | engine-route-4, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.8% at the start | engine-route-4 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off; on the current RTL the top's 31 chains took 486 and 487 (fail), and its 35 chains now stitch at 430 and 431 | top-signoff-9, engine-route-4, top-route-11, top-route-12 |
+| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off; on the current RTL the top's 31 chains took 486 and 487 (fail), and with 35 the routed top's 179 chains hold 430 to 435 (1.2%, pass) | top-signoff-9, engine-route-4, top-route-11, top-route-12 |
 | Scan shift through every chain | the whole block's 175 chains clean on both final netlists of the earlier RTL; the partition's 24 on its hand-off | top-signoff-9, engine-route-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets, current RTL | engine-route-4 |
 | Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command); the current RTL's routed top before any ECO 1.52% VDD and 1.86% VSS, shift workload 0.65% (sign-off command) | engine-route-4, top-signoff-9, top-route-11 |
