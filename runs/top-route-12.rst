@@ -187,3 +187,7 @@ no chain ending on a synchronizer's first stage; 430 to 435 flops across
 both levels, the longest 1.2% over the shortest (top-route-11: 434 to 487,
 12.2%). The map it writes is not committed, since the top's hand-off is
 still top-eco-2.
+
+Layout picture: ``runs/copy_top_routed_12.png``, drawn from the final GDS
+by ``scripts/gds_image.py`` (M1 to M7; the grid's M8 and M9 and the bump
+landings hidden), reduced to 128 colours.
