@@ -191,3 +191,38 @@ still top-eco-2.
 Layout picture: ``runs/copy_top_routed_12.png``, drawn from the final GDS
 by ``scripts/gds_image.py`` (M1 to M7; the grid's M8 and M9 and the bump
 landings hidden), reduced to 128 colours.
+
+Scan shift: ``make -f flow/checks_scan.mk copy_top-scan-shift`` on this
+layout's final netlist with the partition's hand-off netlist: 870 shifts on
+179 chains, 78,298 bits compared, no mismatch and no unknown.
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/copy_top.toml -D top_layout=base`` with the functional
+groups but IR, DRC, routing and LVS (``-j 6``), and LVS alone, started once
+the final report was written. At landing the functional run had reached its
+slack group and LVS had not finished; DRC, the routing check, IR and the
+shift workload were not run on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, design, structure, equiv, placement, gatesim, rtl, grid,
+       crossings, macros, corners
+     - pass
+   * - slack
+     - func SS setup -109.4 ps (engine 0's write data into its write stage's
+       entry, 1,924 endpoints; top-route-11 -132.8 ps); func hold -134.0 ps
+       at SS, -130.4 ps at TT, -125.3 ps at FF (``reg_wdata`` into the
+       register port); shift SS setup -118.6 ps; shift hold -298.1 ps at SS,
+       -184.2 ps at TT, -122.1 ps at FF (engine 0's busy into the register
+       port's synchronizer, behind the late management registers)
+   * - electrical
+     - slew 403 pins over 320 ps at SS, worst 498.9 ps (engine 1's link
+       stage); 22 at TT and 9 at FF
+
+Hold is left to the ECO, which has repaired it on every top since
+top-route-7; setup is not repaired by the ECO, and stays open.

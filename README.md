@@ -120,9 +120,11 @@ Since top-signoff-9:
 - top-route-12 routes with no global route overflow and setup at WC of
   -108.0 ps at global route (a probe); its detailed route leaves two markers,
   one an M2 short in the descriptor queue, and its clock tree pins read up to
-  89.1 ps at SS (7 pins over) and 72.6 ps at TT (own script). The management
-  registers span 220 ps at the tree stage (38.5 ps on top-route-11), a cause
-  not yet read.
+  89.1 ps at SS (7 pins over) and 72.6 ps at TT (own script). Its 179 chains
+  pass every chain check and shift clean. Before any ECO the sign-off command
+  reads setup -109.4 ps and hold -134.0 ps at func SS, and shift hold
+  -298.1 ps at SS behind the management registers, which span 220 ps at the
+  tree stage (38.5 ps on top-route-11), a cause not yet read.
 - The next runs: top-route-12's ECO (routing every net again, and holding
   the clock tree pins to 72 ps on the routed parasitics), then sign-off in
   both workloads.
