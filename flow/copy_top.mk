@@ -92,7 +92,8 @@ copy_top-eco-grt:
 	for kind in odb sdc spef; do cp $(COPY_TOP_RESULTS)/6_final.$$kind $(COPY_TOP_ECO_RESULTS)/6_0_routed.$$kind; done
 	echo '# Empty: the ECO reads its own constraints (eco.tcl).' > $(COPY_TOP_ECO_RESULTS)/6_0_eco_start.sdc
 	$(COPY_TOP_ORFS) $(COPY_TOP_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(COPY_TOP_ROOT)/flow/copy_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_MARGIN=10 ECO_CLOCK_SLEW=55
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_MARGIN=10 ECO_CLOCK_SLEW=55 \
+	  ECO_CLOCK_NET_SLEW=60
 	test -f $(COPY_TOP_ECO_RESULTS)/6_0_eco_grt.odb
 copy_top-eco-route:
 	rm -f $(COPY_TOP_ECO_RESULTS)/6_1_fill.odb $(COPY_TOP_ECO_RESULTS)/6_1_fill.sdc

@@ -232,3 +232,115 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} 
   }
   estimate_parasitics -placement
 }
+
+# On a routed layout, timed with its extracted parasitics: every clock tree pin over the target gets the driver of its
+# net sized up, a buffer, a clock gate or an inverter to the next size of its family, in rounds. A buffer that is
+# already the largest gets a copy that takes the further half of its loads when it has several, or a buffer halfway
+# along when it has one, and any other driver (a shift clock divider flop) a BUFx12f beside it for all its loads. Each
+# net is split once, since it keeps its old extracted wire in the timer until it is routed again. A sized-up cell
+# keeps its place until the legalisation that follows, and its branch gets a little earlier, which the hold repair
+# after it sees. On top-route-12 the tree stage's pass had split a BUFx4 delay buffer with several loads into BUFx4
+# copies on the net of the BUFx4 in front of it, and seven pins read up to 89.1 ps at SS after routing against the
+# limit of 72 ps (clock_net_copy_299/A); sizing alone then left the divider's flop and inverter driving 80.9 and
+# 74.5 ps (the ECO's first tries). Returns the names of the nets that lost loads, whose wires must go.
+proc ::clock_nets::upsize_drivers {target {rounds 8}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set families [list \
+    {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} \
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} \
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}]
+  set buffer [$db findMaster BUFx24_ASAP7_75t_L]
+  set beside [$db findMaster BUFx12f_ASAP7_75t_L]
+  set rebuilt {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [dict create]
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set driver [$output getInst]
+      set pin [sta::find_pin "[$driver getName]/[[$output getMTerm] getName]"]
+      if {$pin eq "NULL" || ![llength [get_property $pin clocks]]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$load eq "NULL"} {
+          error "clock nets: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set slew [get_property $load slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $load]
+        }
+        if {$slew > $target} {
+          incr over
+          if {![dict exists $drivers [$driver getName]] || $slew > [lindex [dict get $drivers [$driver getName]] 2]} {
+            dict set drivers [$driver getName] [list $driver $net $slew [get_full_name $load]]
+          }
+        }
+      }
+    }
+    set changed 0
+    set left {}
+    dict for {name entry} $drivers {
+      lassign $entry driver net slew pin
+      set master [[$driver getMaster] getName]
+      set bigger ""
+      if {[regexp {^([A-Za-z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+        foreach family $families {
+          set index [lsearch -exact $family $size]
+          if {$index >= 0} {
+            foreach candidate [lrange $family [expr {$index + 1}] end] {
+              set bigger [$db findMaster $candidate$flavour]
+              if {$bigger ne "NULL"} {
+                break
+              }
+              set bigger ""
+            }
+          }
+        }
+      }
+      set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]
+      set net_name [$net getName]
+      if {$bigger ne ""} {
+        $driver swapMaster $bigger
+        incr changed
+      } elseif {[string match BUF* $master] && [lsearch -exact $rebuilt $net_name] < 0 && $loads >= 2} {
+        ::clock_nets::split $driver $net
+        lappend rebuilt $net_name
+        incr changed
+      } elseif {[string match BUF* $master] && [lsearch -exact $rebuilt $net_name] < 0 && $loads == 1} {
+        ::clock_nets::insert $driver $net $buffer 0.5
+        lappend rebuilt $net_name
+        incr changed
+      } elseif {![string match BUF* $master] && [lsearch -exact $rebuilt $net_name] < 0} {
+        ::clock_nets::insert $driver $net $beside 0.0
+        lappend rebuilt $net_name
+        incr changed
+      } else {
+        lappend left [format "%s (%s, %d loads, %.1f ps at %s)" $name $master $loads $slew $pin]
+      }
+    }
+    puts [format "Clock nets: routed round %d, %d pins over %.1f ps (worst %.1f ps at %s), %d drivers changed" \
+      $round $over $target $worst $worst_pin $changed]
+    foreach entry $left {
+      puts "Clock nets: left over the target: $entry"
+    }
+    if {!$over || !$changed} {
+      break
+    }
+  }
+  return $rebuilt
+}

@@ -66,7 +66,9 @@ proc ::top_eco::shift_means {mgmt_names core_names} {
   }
   return $means
 }
-# The tree stage's delay buffers behind the management mux, in order from the mux
+# The tree stage's delay buffers behind the management mux, in order from the mux. The buffer that the tree stage's
+# clock net pass puts beside the mux comes first and is passed over: on top-route-12 the chain was read as empty
+# behind it, while 13 delay buffers followed (sign-off's shift-mode hold path to the register port's busy_sync).
 proc ::top_eco::management_chain {} {
   set net [[[[ord::get_db_block] findInst u_clock_control/u_mgmt_mux/u_cell] findITerm Y] getNet]
   set chain {}
@@ -76,10 +78,11 @@ proc ::top_eco::management_chain {} {
       break
     }
     set inst [[lindex $loads 0] getInst]
-    if {![string match clock_delay_buffer_* [$inst getName]]} {
+    if {[string match clock_delay_buffer_* [$inst getName]]} {
+      lappend chain $inst
+    } elseif {![string match clock_net_copy_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
       break
     }
-    lappend chain $inst
     set net [[$inst findITerm Y] getNet]
   }
   return $chain
@@ -125,6 +128,15 @@ report_slack "after the management tree"
 source $::env(PROJECT_ROOT)/flow/common/leaf_copies.tcl
 lappend ::top_eco::rewire {*}[lmap net [::leaf_copies::repair $::env(ECO_CLOCK_SLEW)] {$net getName}]
 report_slack "after the leaf copies"
+
+# CLOCK NET SLEW
+# Every clock tree pin is held to ECO_CLOCK_NET_SLEW ps, under the constraints' clock path limit of 72 ps, by sizing up
+# the driver of its net, or by splitting a net whose driver is already the largest buffer (clock_nets.tcl): the
+# routed top-route-12 read 89.1 ps at SS, 7 pins over, where the tree stage's pass had left weak delay buffers driving
+# several loads.
+source $::env(PROJECT_ROOT)/flow/common/clock_nets.tcl
+lappend ::top_eco::rewire {*}[::clock_nets::upsize_drivers $::env(ECO_CLOCK_NET_SLEW)]
+report_slack "after the clock drivers"
 
 set_dont_use $::env(DONT_USE_CELLS)
 ::top_constraints::hold_clock_cells
@@ -186,7 +198,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets that the removed chain buffers joined, and the clock nets of the leaf copies, lose their wires too.
+# The nets that the removed chain buffers joined, the clock nets of the leaf copies and the clock nets that lost
+# loads to a copy or a buffer lose their wires too.
 foreach name $::top_eco::rewire {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
