@@ -22,17 +22,31 @@ proc ::clock_nets::next_name {} {
   return $name
 }
 
+# The timer's pin of a database pin. The database escapes a slash or a bracket inside a name, as the timer does.
+proc ::clock_nets::timing_pin {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL"} {
+    error "clock nets: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# A round's summary and what it left over the target; true when nothing is over or nothing more changed
+proc ::clock_nets::round_done {summary left over changed} {
+  puts "Clock nets: $summary"
+  foreach entry $left {
+    puts "Clock nets: left over the target: $entry"
+  }
+  return [expr {!$over || !$changed}]
+}
+
 proc ::clock_nets::load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    # The database escapes a slash or a bracket inside a name, as the timer does.
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL"} {
-      error "clock nets: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+    set pin [::clock_nets::timing_pin $iterm]
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   return $worst
@@ -221,12 +235,9 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} 
         lappend left [format "%s (%s, %d loads, %.1f ps)" $name $master $loads $slew]
       }
     }
-    puts [format "Clock nets: round %d, %d nets over %.1f ps (worst %.1f ps on %s), %d changed" \
+    set summary [format "round %d, %d nets over %.1f ps (worst %.1f ps on %s), %d changed" \
       $round $over $target $worst $worst_net $changed]
-    foreach entry $left {
-      puts "Clock nets: left over the target: $entry"
-    }
-    if {!$over || !$changed} {
+    if {[::clock_nets::round_done $summary $left $over $changed]} {
       break
     }
   }
@@ -275,10 +286,7 @@ proc ::clock_nets::upsize_drivers {target {rounds 8}} {
         if {[$iterm getIoType] ne "INPUT"} {
           continue
         }
-        set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$load eq "NULL"} {
-          error "clock nets: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
+        set load [::clock_nets::timing_pin $iterm]
         set slew [get_property $load slew_max]
         if {$slew > $worst} {
           set worst $slew
@@ -333,12 +341,9 @@ proc ::clock_nets::upsize_drivers {target {rounds 8}} {
         lappend left [format "%s (%s, %d loads, %.1f ps at %s)" $name $master $loads $slew $pin]
       }
     }
-    puts [format "Clock nets: routed round %d, %d pins over %.1f ps (worst %.1f ps at %s), %d drivers changed" \
+    set summary [format "routed round %d, %d pins over %.1f ps (worst %.1f ps at %s), %d drivers changed" \
       $round $over $target $worst $worst_pin $changed]
-    foreach entry $left {
-      puts "Clock nets: left over the target: $entry"
-    }
-    if {!$over || !$changed} {
+    if {[::clock_nets::round_done $summary $left $over $changed]} {
       break
     }
   }
