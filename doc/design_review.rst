@@ -602,9 +602,15 @@ that covers each row, and says where neither exists yet.
        whose tree stage delays the early leaves, engine 0's header valid
        reads -69.0 ps and its write valid -232.4 ps, and flat timing puts
        the credit back into engine 0 at -144.4 ps; flat setup -265.2 ps and
-       hold -178.6 ps at SS (top-signoff-4).
+       hold -178.6 ps at SS (top-signoff-4). On the current RTL the worst
+       link path before the ECO is engine 0's write data into its write
+       stage, whose entries stand about 735 um east of the engine's pins:
+       -109.4 ps at SS through seven BUFx16f (top-route-12). On top-eco-3's
+       layout flat setup at the partitions' boundary reads -119.5 ps at SS
+       and flat hold +14.6 ps at SS and -11.6 ps at FF in the functional
+       mode (top-signoff-10).
      - top-signoff-1, top-signoff-2, top-route-5, top-signoff-3,
-       top-eco-trial-1, top-signoff-4
+       top-eco-trial-1, top-signoff-4, top-route-12, top-signoff-10
    * - 49
      - In shift mode 28 register clock pins have no clock: the setup repair
        after the tree copied the management clock mux
@@ -814,14 +820,17 @@ that covers each row, and says where neither exists yet.
        platform's clock wire resistance is 2.7 times that. The slew pass now
        reads the clock wires at the platform's resistance, gives an input
        clock port over its target a BUFx24 at its pin, and runs again once
-       the balancing is done; on top-route-11's tree stage database it then
-       closes in five rounds with no net over 55 ps. Open: the next routed top
-       reads 89.1 ps at SS with 7 pins over and 72.6 ps at TT with 1, within
-       the limit at FF (top-route-12, before any ECO); five of the seven are
-       on a delay chain whose BUFx4 the pass split into BUFx4 copies, which
-       load the BUFx4 in front of it.
-     - top-route-11, top-route-12 (``make clock-slew`` on the routed
-       layouts)
+       the balancing is done: the next routed top read 89.1 ps at SS with 7
+       pins over, five on a delay chain whose BUFx4 the pass had split into
+       BUFx4 copies (top-route-12). The top's ECO now holds every clock tree
+       pin to 60 ps on the routed parasitics, sizing up the driver of an
+       over net, splitting a net whose driver is already the largest buffer,
+       and buffering the shift clock divider's flop. Closed: on its layout
+       every clock tree pin is within 72 ps at every corner in both modes,
+       worst 58.5 ps at SS (top-signoff-10), and the sign-off command's
+       clock slew at the clock pins reads 35.6 ps at TT against 60 ps.
+     - top-route-11, top-route-12, top-signoff-10 (``make clock-slew`` on
+       the routed layouts)
    * - 60
      - The top's functional sign-off counted each partition at the 26.25 mW
        of its shift run, not its functional 75.99 mW, so its static drop of
@@ -830,8 +839,40 @@ that covers each row, and says where neither exists yet.
      - The top's configuration names the partition's functional run
        (``report`` of its macro entry); the shift configuration keeps its
        own figure for the partitions. Run so on top-route-11, the drop is
-       1.52% on VDD and 1.86% on VSS against 1.8%.
-     - top-route-11 (sign-off command's power and IR groups)
+       1.52% on VDD and 1.86% on VSS against 1.8%, and the same on
+       top-eco-3's layout (top-signoff-10). Open: the drop on VSS.
+     - top-route-11, top-signoff-10 (sign-off command's power and IR
+       groups)
+   * - 61
+     - The top's ECO put 2,684 hold buffers into a 50 x 50 um box over the
+       descriptor queue, whose detailed route then left 5,589 markers (1,693
+       shorts), and the queue's reads into the dispatch miss their 888.8 ps
+       maximum delay by 563.5 ps at SS.
+     - high
+     - The queue's entries are written on ``mgmt_clk`` and read on
+       ``core_clk``. In the functional mode hold is cut between the two
+       clocks; in shift mode both run on ``shift_clk_0`` and the timer checks
+       hold at every flop's D input, since the scan flop's Liberty keeps one
+       hold check on D with no condition on SE. With scan_en held at 1 in
+       shift mode, and every scan flop's SE driven from it (the chain check),
+       the flop captures SI, so a D input's hold in shift mode guards nothing
+       that the block does. The tree stage had already put 1,480 hold buffers
+       into the box; the ECO, having moved the management tree 97 ps earlier
+       to meet the core tree's mean, added 2,684 more, and its setup check on
+       each buffer read the new nets with no wire (top-eco-3). The shift
+       hold paths that sign-off reports, five a corner, also end on D inputs
+       (top-signoff-10); the other endpoints of its 94 were not read. Open:
+       the next layout is to time shift mode's D inputs as false paths, with
+       the chain check's SE result and the case analysis as their proof, so
+       that neither the tree stage nor the ECO buys hold buffers for them,
+       and the ECO is to read its new nets' wires before it judges setup.
+       The management registers also spread 265.1 ps at SS: their latest,
+       the register port's write data, stand behind six BUFx24 in a row,
+       each a single load 2 to 3 fF away, that the tree stage's clock net
+       pass added one after another (a probe, top-signoff-10); the pass is
+       to stop adding a stage where one did not help.
+     - top-eco-3 (``6_0_eco_drc.rpt``, cell counts from the two final
+       DEFs), top-signoff-10
    * - A1
      - Taps balanced at the partitions' clock muxes leave each engine's
        boundary flops later than the top's stage flops by the mux, the root
@@ -857,10 +898,11 @@ that covers each row, and says where neither exists yet.
        the current RTL the top's core registers span 1,007.6 to 1,161.2 ps at
        WC against the partitions' 1,018.9 to 1,031.1 ps, with 1,753 delay
        buffers, and the routed top's port skew reads 125.1 ps at SS against
-       44.4 ps in the sign-off command, before any ECO (top-route-11). Open.
-     - top-route-8, top-route-9 (tree stage, flow's view), top-route-11
-       (port skew on a routed top); hierarchy skew on a routed top of the
-       current RTL not yet run
+       44.4 ps in the sign-off command, before any ECO (top-route-11). On
+       top-eco-3's layout port skew reads 52.7 ps at SS and passes at TT
+       (40.9 ps) and FF (34.4 ps) (top-signoff-10). Open.
+     - top-route-8, top-route-9 (tree stage, flow's view), top-route-11,
+       top-signoff-10 (port skew and hierarchy skew on routed tops)
    * - A2
      - Engine 0's header valid needs about 1,230 ps where its 640 um of
        repeated wire costs about 375 to 475 ps; a relay halfway still ends
@@ -884,8 +926,12 @@ that covers each row, and says where neither exists yet.
        went from -242.7 ps, with the long links on M2 and M3, to -162.4 ps.
        The routed top of the current RTL misses setup by 132.8 ps at SS in
        the sign-off command, on engine 4's read stage data into the
-       partition, before any ECO (top-route-11). Open.
-     - bench-6 (stall run), top-route-8, top-route-9, top-route-11
+       partition, before any ECO (top-route-11). On top-eco-3's layout the
+       functional setup misses at SS all lie in the descriptor queue (row
+       61); shift setup misses by 133.0 ps at SS on engine 2's read stage
+       data into the partition (top-signoff-10). Open.
+     - bench-6 (stall run), top-route-8, top-route-9, top-route-11,
+       top-signoff-10
    * - A3
      - ``fab_wr_data`` from engine 4's east stage misses its 450 ps output
        budget by 92.3 ps through the stage's read multiplexer.

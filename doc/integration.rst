@@ -144,10 +144,11 @@ taken from the RTL cycle by cycle, and no run record measures them yet. A
 completion beat taken at ``fab_rd_`` is written to staging 4 cycles later, one
 of them in the link stage (Copy engine block specification, section Engine).
 
-The output registers came after the hand-off layouts. In top-eco-2 a write
-beat reaches the pins one cycle after the engine sends it, and a header one
-cycle earlier than in the table. Every timing and power figure in these notes
-is of that earlier design.
+The output registers came after top-eco-2, the earlier RTL's last clean
+layout. In top-eco-2 a write beat reaches the pins one cycle after the engine
+sends it, and a header one cycle earlier than in the table. Figures named
+top-eco-2 or top-signoff-9 are of that earlier design; those of top-route-11
+and later runs are of the current RTL.
 
 Fabric duties on a core reset
 -----------------------------
@@ -235,10 +236,12 @@ with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode.
   the current RTL took 486 and 487 a chain on the 31 top chains of the
   earlier ports, over the 450-flop limit (top-route-11); on 35 the routed
   top's 179 chains hold 430 to 435 flops across both levels, within 1.2%,
-  with no crossing and none ending on a synchronizer (top-route-12, before
-  its ECO). The map of chains and phase
-  groups is written from the final layout by ``make scan-chains``.
-- On the hand-off of the earlier RTL (top-eco-2, 175 chains) the chains held
+  with no crossing and none ending on a synchronizer, and all 179 shift
+  clean on both final netlists, 870 shifts and 78,298 bits compared
+  (top-route-12, and again on its ECO's layout, top-signoff-10). The map of
+  chains and phase groups is written from the final layout by
+  ``make scan-chains``.
+- On the earlier RTL's last clean layout (top-eco-2, 175 chains) the chains held
   425 to 435 flops, within 2.4%; no chain crossed a phase group except through
   a lockup latch, none ended on a synchronizer's first stage, and all 175
   shifted clean on both final netlists, 870 shifts and 76,720 bits compared
@@ -420,52 +423,56 @@ misses below stand as open items with their figures.
      - Figure
      - Run
    * - Top setup, func
-     - -342.7 ps at SS on engine 0's header valid into its east header stage
-       (1,160 endpoints), -83.4 ps at TT, and output setup -92.3 ps at SS.
-       Flat across both levels -375.4 ps.
-     - top-signoff-9
+     - -563.5 ps at SS in the descriptor queue, under the maximum delay
+       between the clocks (3,595 endpoints, design review row 61), -80.5 ps
+       at TT. Flat across both levels -563.5 ps, -119.5 ps at the
+       partitions' boundary.
+     - top-signoff-10
    * - Top hold
-     - -5.6 ps func SS, -17.2 ps func FF, -35.5 ps shift SS at engine 3's
-       scan inputs, -43.8 ps shift FF. Flat -7.9 ps func SS, -43.8 ps shift
-       FF.
-     - top-signoff-9
+     - func SS passes, -1.4 ps func TT, -20.4 ps func FF (``reg_wdata``);
+       shift -160.2 ps at SS, -124.4 ps at TT, -116.2 ps at FF, on D inputs
+       that shift mode does not capture (design review row 61). Flat
+       -11.6 ps func FF, -192.3 ps shift SS.
+     - top-signoff-10
+   * - Top setup, shift
+     - -133.0 ps at SS on engine 2's read stage data into the partition
+     - top-signoff-10
    * - Partition mutants
      - 25 of 30 caught against a bar of 26; the five survivors reach no port
        in legal use. Every other check of the partition passes in both
        workloads.
      - mutant-tests-3, bench-7, engine-route-4
    * - Static drop
-     - top 1.85% VDD and 2.36% VSS against 1.8%
-     - top-signoff-9
+     - top 1.52% VDD (within) and 1.86% VSS against 1.8%
+     - top-signoff-10
    * - Skew across the hierarchy
-     - 194.8 ps at func SS, 247.8 ps at shift SS, against 100 ps. Within a
-       partition 38.4 ps (engine-route-4).
-     - top-signoff-9
-   * - Port skew and clock slew at the top
-     - port skew 93.0 ps at SS against 44.4 ps, clock slew 64.0 ps at TT
-       against 60 ps at one pin
-     - top-signoff-9
-   * - Clock slew at every clock tree pin, the top
-     - 188.4 to 193.8 ps on top-eco-2's layout against the constraints' 72 ps
-       (own script; that layout's pins were not kept). On the current RTL's
-       routed top, before any ECO, 255.4 ps at func SS at
-       ``clock_net_copy_73/A``, a copy of the core clock's trunk buffer that
-       the ``core_clk`` port drove over about 200 um; 18 pins over (own
-       script, top-route-11). With the tree stage's slew pass on the clock
-       ports and after the balancing, 89.1 ps at SS on a delay chain's split
-       copies, 7 pins over (top-route-12, before any ECO). The partition's
-       hand-off passes, 54.2 ps at SS (engine-route-4).
-     - top-signoff-9, top-route-11, top-route-12
+     - the core clock 130.0 ps at func SS across the hierarchy, the
+       management clock's registers 265.1 ps, and ``shift_clk_0`` 429.9 ps
+       at shift SS, against 100 ps. Within a partition 38.4 ps.
+     - top-signoff-10
+   * - Port skew at the top
+     - 52.7 ps at SS against 44.4 ps; within at TT and FF. Clock slew at the
+       clock pins passes (35.6 ps at TT against 60 ps), and every clock tree
+       pin is within the constraints' 72 ps (58.5 ps at SS, own script).
+     - top-signoff-10
    * - Data slew at the top
-     - 92 pins over 320 ps at SS, worst 466.9 ps
+     - 70 pins over 320 ps at SS, worst 505.5 ps, in the descriptor queue
+     - top-signoff-10
+   * - Detailed route, DRC, LVS and routing check of the top
+     - the ECO's detailed route leaves 5,589 markers (1,693 shorts) in one
+       50 x 50 um box over the descriptor queue (design review row 61).
+       The sign-off command's DRC fails 13 rules with 733 markers in the 684
+       windows it draws, all between x 411 and 418 um and y 149 and 169 um,
+       in that box. LVS was stopped by the kernel for memory twice (at 18.7
+       and 29.4 GB) and has no result on this layout. The routing check had not
+       finished when these notes were written (top-signoff-10).
+     - top-eco-3, top-signoff-10
+   * - The top's last clean layout
+     - top-eco-2, of the RTL before the status release and reset report
+       repairs: DRC, LVS and the routing check pass; setup -342.7 ps at SS
+       (top-signoff-9). It is not built by the committed flow.
      - top-signoff-9
-   * - The top on the current RTL
-     - routed once, before any ECO, and not a hand-off: LVS finds one short
-       (VDD to a signal net that global routing sent over engine 0), its 31
-       top chains held 486 and 487 flops against 450, setup -132.8 ps and
-       hold -118.3 ps at func SS (sign-off command). DRC and the routing
-       check were not run on it.
-     - top-route-11
 
-Idle power (top-signoff-5), DRC, LVS and the routing check (top-signoff-9)
-pass. DRC ran in 684 of the die's 3,420 windows.
+Idle power passes (top-signoff-5), and on the earlier RTL's top-eco-2 so did
+DRC, in 684 of the die's 3,420 windows, LVS and the routing check
+(top-signoff-9).

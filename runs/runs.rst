@@ -620,3 +620,23 @@ measure the figure.
      - 2
      - \-
      - top-route-12.rst
+   * - top-eco-3
+     - copy_top
+     - ECO on top-route-12: clock tree pins held to 60 ps on the routed parasitics, 3 of 13 management chain buffers out, slew and hold repair (5,427 cells), to the final report and GDS; 5,589 route markers in the descriptor queue
+     - -109.4 (flow's view after repair, WC)
+     - \-
+     - +3.3 (flow's view after repair, BC)
+     - 3,444 (the ECO's global route)
+     - 5,589
+     - \-
+     - top-eco-3.rst
+   * - top-signoff-10
+     - copy_top
+     - sign-off of top-eco-3's layout in both workloads (LVS stopped for memory), scan chains and scan shift, own checks
+     - -563.5
+     - -198,600
+     - -160.2 (shift SS)
+     - \-
+     - 733 (deck, 684 windows)
+     - 16,595 (top's cells, sign-off command)
+     - top-signoff-10.rst

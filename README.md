@@ -13,7 +13,7 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after its ECO](runs/copy_engine_eco_6.png)
 
-![Top after detailed routing and its ECO](runs/copy_top_eco_2.png)
+![Top after detailed routing and its ECO, on the current RTL (top-eco-3)](runs/copy_top_eco_3.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with
 changes made since at the long links and in the status release. The write and
@@ -23,15 +23,15 @@ the read link stage's beat register loads every cycle without a clock gate. A
 status now leaves its engine only after the ports have taken the descriptor's
 last write beat and header, the PI step no longer waits for a beat beyond its
 sector, and the register port keeps a reset's report through a withheld W1C.
-The bench passes on it with 0.9996 beats a cycle (bench-7). **The top's
-hand-off layout (top-eco-2) is of the RTL before these changes**. The current
-RTL's top has been routed twice. The first (top-route-11), with one short,
-its chains over the length limit and its clock tree pins up to 255.4 ps, was
-not carried to an ECO. The second (top-route-12), with 35 top chains (179
-scan ports) and the tree stage's slew pass on the clock ports and after the
-balancing, is routed to its final report with two detailed-route markers, one
-of them a short, and clock tree pins up to 89.1 ps; its ECO and sign-off are
-not yet run.
+The bench passes on it with 0.9996 beats a cycle (bench-7). Both levels are
+laid out on this RTL. The top's layout that the committed flow builds is its
+ECO's (top-eco-3, on top-route-12), and it is **not a usable hand-off**: its
+detailed route leaves 5,589 markers, 1,693 of them shorts, in one 50 x 50 um
+box over the descriptor queue, where the ECO's hold repair put 2,684 buffers
+for shift-mode hold at D inputs that shift mode does not capture (design
+review row 61). The last clean layout of the top, which passes DRC, LVS and
+the routing check, is top-eco-2, of the RTL before the status release and
+reset report repairs; the committed flow no longer builds it.
 
 The partition is laid out on the current RTL and routed to GDS, and its ECO
 is the hand-off (engine-eco-6, engine-route-4). Under the sign-off command, in
@@ -44,23 +44,17 @@ mutant-tests-3, bench-7), and so has no passing run to record. Every clock
 tree pin is within the constraints' 72 ps at every corner (54.2 ps at SS,
 own script).
 
-The top is routed to GDS on a 160 um spine (top-route-7), on a grid sized
-for the partitions' functional current, and the layout of its ECO stage is
-the top's hand-off (top-eco-2): it balances the management tree against the
-core tree in shift mode, copies far leaf buffers, repairs slew and hold with
-the scan ports timed as in shift mode, and routes with no violation. On the
-first run of that stage (top-eco-1), the sign-off command's DRC finds nothing
-in the 684 of its 3,420 windows that it draws (top-signoff-7), its LVS passes
-(top-signoff-7), and so does its routing check: no rule violation, open or
-short (top-signoff-8). On top-eco-2's layout DRC passes too, in the same
-684 windows, and so do LVS and the routing check (top-signoff-9). On that layout the command
-misses setup by 342.7 ps at SS on the western links, hold by 17.2 ps at FF
-and by 43.8 ps in shift mode at FF (35.5 ps at SS, at engine 3's scan
-inputs; 199.7 ps on top-eco-1), and the drop by 0.56 points (top-signoff-9).
-Flat timing on top-eco-2's layout misses setup by 375.4 ps and hold by 7.9 ps
-at SS and 43.8 ps at FF (top-signoff-9). The open items and their figures are
-in `signoff/pending`. The whole block's 175 chains shift clean on
-top-eco-2's netlists (top-signoff-9).
+The top is routed to GDS on a 160 um spine, on a grid sized for the
+partitions' functional current. On top-eco-3's layout the sign-off command
+passes 17 of its functional checks (equivalence, gate-level runs,
+crossings, placement, grid, macros, constraints, exceptions among them), and
+misses setup by 563.5 ps at SS in the descriptor queue, hold by 20.4 ps at
+func FF and by 160.2 ps in shift mode at SS, port skew by 8.3 ps at SS, the
+slew limit at 70 pins at SS, and the drop on VSS by 0.06 points (1.86%);
+its DRC fails 13 rules with 733 markers, all in the descriptor queue's box,
+and LVS did not finish, stopped twice for memory (top-signoff-10). Every clock tree pin is within the constraints' 72 ps, and
+the whole block's 179 chains pass every chain check and shift clean. The
+open items and their figures are in `signoff/pending`.
 
 ## Targets and results
 
@@ -69,17 +63,17 @@ has a typical-only view, so every figure through it is an estimate.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +13.4 ps routed, after the ECO's threshold swap (sign-off command); top -342.7 ps routed (sign-off command, SS), -375.4 ps flat, both on engine 0's header valid into its east stage; top on the current RTL -132.8 ps routed before any ECO (sign-off command, SS), -175.7 ps flat | engine-route-4, top-signoff-9, top-route-11 |
-| Hold at SS and FF, both modes | partition +17.5 ps (SS) and +1.9 ps (FF), both modes (sign-off command, engine-route-4); top -5.6 ps (func SS), -17.2 ps (func FF), -35.5 ps (shift SS, the top's scan inputs into engine 3) and -43.8 ps (shift FF), routed (sign-off command); flat -7.9 ps (func SS), -19.1 ps (func FF), -22.9 ps (shift SS), -43.8 ps (shift FF) | engine-route-4, top-signoff-9 |
+| Core clock 888.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | partition +13.4 ps routed, after the ECO's threshold swap (sign-off command); top -563.5 ps at SS in the descriptor queue, under the maximum delay between the clocks, and -80.5 ps at TT (sign-off command); flat -563.5 ps, -119.5 ps at the partitions' boundary; before the ECO the top's worst was engine 0's write data into its east write stage, -109.4 ps | engine-route-4, top-signoff-10, top-route-12 |
+| Hold at SS and FF, both modes | partition +17.5 ps (SS) and +1.9 ps (FF), both modes (sign-off command, engine-route-4); top func SS pass, -1.4 ps (func TT), -20.4 ps (func FF, `reg_wdata`), -160.2 ps (shift SS, at D inputs that shift does not capture) and -116.2 ps (shift FF) (sign-off command); flat +14.6 ps (func SS), -11.6 ps (func FF), -192.3 ps (shift SS), -124.0 ps (shift FF) | engine-route-4, top-signoff-10 |
 | One 32-byte beat a cycle per engine, at least 0.98 | 0.9996 (workload, current RTL) | bench-7 |
-| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 38.4 ps SS, 39.8 ps FF (routed, own script); hierarchy 194.8 ps SS, 115.5 ps FF, 247.8 ps shift SS on the routed top of the earlier RTL (own script) | engine-route-4, top-signoff-9 |
-| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 64.0 ps at TT, 1 of 13,195 pins over (sign-off command), and 188.4 to 193.8 ps at its clock tree pins against 72 ps (own script, on the earlier RTL's top); the current RTL's routed tops before any ECO 255.4 ps at func SS at `clock_net_copy_73/A`, behind the `core_clk` port, 18 pins over, then 89.1 ps at `clock_net_copy_299/A` on a delay chain's split copies, 7 pins over, with the tree stage's slew pass on the clock ports and after the balancing (own script) | engine-route-4, top-signoff-9, top-route-11, top-route-12 |
+| Skew 80 ps in a partition, 100 ps across the hierarchy | partition 38.4 ps SS, 39.8 ps FF (routed, own script); hierarchy on the core clock 130.0 ps SS and 82.0 ps FF, the management clock's registers 265.1 ps SS, shift_clk_0 429.9 ps shift SS (own script) | engine-route-4, top-signoff-10 |
+| Clock slew 60 ps at clock pins | partition 41.3 ps at TT (sign-off command, register clock pins), and at every clock tree pin 54.2 ps at SS against the constraints' 72 ps (own script); top 35.6 ps at TT at its clock pins (sign-off command), and at every clock tree pin 58.5 ps at SS, 52.8 ps at TT, 52.1 ps at FF in both modes against 72 ps (own script) | engine-route-4, top-signoff-10 |
 | SLVT at most 25% of cells | partition 22.5% (routed, after the threshold swap), top about 10% after placement | engine-route-4, top-place-1 |
 | Partition 2:1 at 48% starting utilization | 203.9 x 101.0 um core, 47.8% at the start | engine-route-4 |
-| Chains at most 450 flops, within 10% | 175 chains of 425 to 435 flops across both levels (2.4%), from the routed top of the earlier RTL; the partition's 24 of 434 to 435 on its hand-off; on the current RTL the top's 31 chains took 486 and 487 (fail), and with 35 the routed top's 179 chains hold 430 to 435 (1.2%, pass) | top-signoff-9, engine-route-4, top-route-11, top-route-12 |
-| Scan shift through every chain | the whole block's 175 chains clean on both final netlists of the earlier RTL; the partition's 24 on its hand-off | top-signoff-9, engine-route-4 |
+| Chains at most 450 flops, within 10% | 179 chains of 430 to 435 flops across both levels (1.2%); the partition's 24 of 434 to 435 on its hand-off | top-signoff-10, engine-route-4 |
+| Scan shift through every chain | the whole block's 179 chains clean on both final netlists, 870 shifts, 78,298 bits; the partition's 24 on its hand-off | top-signoff-10, engine-route-4 |
 | No control output unknown after reset (four-state) | none in 3,460 samples over four resets, current RTL | engine-route-4 |
-| Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.85% VDD and 2.36% VSS at the partitions' pins, with each partition at its functional 76.5 mW, against 1.8% (sign-off command); shift workload 0.82% (pass, sign-off command); the current RTL's routed top before any ECO 1.52% VDD and 1.86% VSS, shift workload 0.65% (sign-off command) | engine-route-4, top-signoff-9, top-route-11 |
+| Static IR drop at 1.25 times power | partition 0.449% VDD, 0.299% VSS against 0.6% (sign-off command); top 1.52% VDD and 1.86% VSS at u_engine_2, with each partition at its functional 75.99 mW, against 1.8% (sign-off command); shift workload 0.53% VDD and 0.64% VSS at u_engine_3 (pass, sign-off command) | engine-route-4, top-signoff-10 |
 | Idle standard-cell power at most 15% of full load | 2.3% of the workload's lower bound (RTL activity, routed top) | top-signoff-5 |
 | Mutants 26 of 30 and 14 of 20; coverage 90% | top draw 28 of 30 and 19 of 20; partition draw 25 of 30 and 18 of 20, the five survivors reaching no port (mutant-tests-3); 100% of lines and branches | bench-7, mutant-tests-3 |
 | Completion to staging write at most 5 cycles | 1 cycle in the link stage and 4 in the engine, held by RTL assertions in every bench run | bench-4 |
@@ -91,7 +85,8 @@ with six engines (top-place-2), and the spine is 160 um tall, the plan's first
 lever for its horizontal tracks (top-route-4).
 
 What is open, with its figure, stands in `signoff/pending` and in the design
-review's open rows (35, 36, 40, 41, 47, 48, 50 to 52, 56, 57, A1 to A3).
+review's open rows (35, 36, 40, 41, 47, 48, 50 to 52, 56, 57, 60, 61, A1
+to A3).
 Since top-signoff-9:
 
 - The partition was rebuilt with M5 and M6 straps at 2.7 um, a clock path
@@ -117,17 +112,27 @@ Since top-signoff-9:
   short in LVS, on a net that global routing sent over engine 0; its 31 top
   chains held 486 and 487 flops, and its clock tree pins read up to
   255.4 ps (own scripts). DRC and the routing check were not run on it.
-- top-route-12 routes with no global route overflow and setup at WC of
-  -108.0 ps at global route (a probe); its detailed route leaves two markers,
-  one an M2 short in the descriptor queue, and its clock tree pins read up to
-  89.1 ps at SS (7 pins over) and 72.6 ps at TT (own script). Its 179 chains
-  pass every chain check and shift clean. Before any ECO the sign-off command
-  reads setup -109.4 ps and hold -134.0 ps at func SS, and shift hold
-  -298.1 ps at SS behind the management registers, which span 220 ps at the
-  tree stage (38.5 ps on top-route-11), a cause not yet read.
-- The next runs: top-route-12's ECO (routing every net again, and holding
-  the clock tree pins to 72 ps on the routed parasitics), then sign-off in
-  both workloads.
+- top-route-12 routes with no global route overflow; its detailed route
+  leaves two markers, one an M2 short in the descriptor queue, and its
+  clock tree pins read up to 89.1 ps at SS (7 pins over). Before any ECO the
+  sign-off command reads setup -109.4 ps and hold -134.0 ps at func SS, and
+  shift hold -298.1 ps at SS behind the management registers, which stood
+  behind 13 delay buffers that the ECO's walk along the management chain
+  did not find.
+- Its ECO (top-eco-3) holds every clock tree pin to 60 ps on the routed
+  parasitics and finds the management chain behind the mux's slew buffer:
+  every clock tree pin now reads 58.5 ps or less at SS against 72 ps, the
+  sign-off command's clock slew passes, and hold passes at func SS. Its hold
+  repair crowded the descriptor queue (above), so its detailed route left
+  5,589 markers there, and the queue's reads miss setup by 563.5 ps
+  (top-signoff-10, design review row 61).
+- The next layout: time shift mode's D inputs as false paths (scan_en holds
+  every scan flop on SI there), so that neither the tree stage nor the ECO
+  buys hold buffers for them; have the ECO read its new nets' wires before
+  it judges setup; stop the tree stage's clock net pass from adding a
+  stage where one did not help (the management registers spread 265.1 ps
+  at SS, the latest behind six BUFx24 in a row, top-signoff-10); then
+  sign-off again in both workloads.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
@@ -135,15 +140,10 @@ top's (`make copy_top-eco`, in two stages: `copy_top-eco-grt` saves the
 repaired database after its global route, `copy_top-eco-route` routes it in
 detail and writes the final report and GDS) balances the management tree
 against the core tree in shift mode, copies the leaf buffers of far register
-clock pins, and repairs slew and hold; its layout is the top's hand-off
-(top-eco-2), and its detailed route ends clean. Since top-eco-1 the stage
-also times the scan ports with the shift mode's budgets and puts buffers of
-its own in front of the hold endpoints that the repair leaves (top-eco-2:
-hold at BC -4.3 ps in the flow's view at global route, against -22.6 ps). The
-tree stage now gives the scan ports the same budgets at its second reading of
-the constraints; no tree stage has run with it yet. The committed constraints
-also count a phase's scan budgets from the earlier of its engines' mux
-inputs, which came after top-eco-2 (top-signoff-9).
+clock pins, holds the clock tree pins to 60 ps, repairs slew and hold with
+the scan ports timed with the shift mode's budgets, and puts buffers of its
+own in front of the hold endpoints that the repair leaves. Its detailed route
+ended clean on top-eco-2 and left the markers above on top-eco-3.
 
 ## Building and testing
 
