@@ -122,8 +122,8 @@ DRC, LVS and the routing check
                V5.S 31, V6.S 8, V3.S.2 7, and 2 each of M5.AUX.3, M6.S.1, M7.S.2, V3.S.1)
 
 LVS did not finish: the kernel stopped it for memory twice, at 18.7 GB beside
-the other runs and at 29.4 GB with the drop and DRC runs beside it, and there
-was no window in this session to run it alone. With 1,693 shorts in the
+the other runs and at 29.4 GB with the drop and DRC runs beside it, and it was
+not run alone afterwards. With 1,693 shorts in the
 flow's own marker report it could not pass.
 
 The routing check (``-j 2`` on CPUs 10 and 11, started once the first try had
