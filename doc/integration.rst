@@ -464,8 +464,8 @@ misses below stand as open items with their figures.
        The sign-off command's DRC fails 13 rules with 733 markers in the 684
        windows it draws, all between x 411 and 418 um and y 149 and 169 um,
        in that box. LVS was stopped by the kernel for memory twice (at 18.7
-       and 29.4 GB) and has no result on this layout. The routing check had not
-       finished when these notes were written (top-signoff-10).
+       and 29.4 GB) and has no result on this layout. The routing check finds no open
+       and 5,562 violations, 1,619 of them shorts, all but one in that box.
      - top-eco-3, top-signoff-10
    * - The top's last clean layout
      - top-eco-2, of the RTL before the status release and reset report

@@ -126,6 +126,11 @@ the other runs and at 29.4 GB with the drop and DRC runs beside it, and it was
 not run alone afterwards. With 1,693 shorts in the
 flow's own marker report it could not pass.
 
-The routing check (``-j 2`` on CPUs 10 and 11, started once the first try had
-been stopped for memory) had not finished when this record was written; its
-partial tile reports already list shorts, so it could not pass.
+.. code-block:: text
+
+   FAIL  routing  4 of 39 items passed, 6,268 s (-j 2 on CPUs 10 and 11, started again
+                  once the first try had been stopped for memory): no open, every net
+                  inside the die and on the allowed layers; 5,562 violations, 1,619 of
+                  them shorts (the first desc_data[52] to u_descriptor_dispatch/head[117]
+                  on M2), all between x 395 and 455 um and y 120 and 180 um but one, at
+                  (465.8, 213.3) um

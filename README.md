@@ -51,8 +51,9 @@ crossings, placement, grid, macros, constraints, exceptions among them), and
 misses setup by 563.5 ps at SS in the descriptor queue, hold by 20.4 ps at
 func FF and by 160.2 ps in shift mode at SS, port skew by 8.3 ps at SS, the
 slew limit at 70 pins at SS, and the drop on VSS by 0.06 points (1.86%);
-its DRC fails 13 rules with 733 markers, all in the descriptor queue's box,
-and LVS did not finish, stopped twice for memory (top-signoff-10). Every clock tree pin is within the constraints' 72 ps, and
+its DRC fails 13 rules with 733 markers and its routing check 1,619 shorts,
+all in the descriptor queue's box but one marker, and LVS did not finish,
+stopped twice for memory (top-signoff-10). Every clock tree pin is within the constraints' 72 ps, and
 the whole block's 179 chains pass every chain check and shift clean. The
 open items and their figures are in `signoff/pending`.
 
