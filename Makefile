@@ -47,6 +47,6 @@ signoff:
 	$(MAKE) copy_top-eco
 	status=0; \
 	for config in copy_engine copy_engine_shift copy_top copy_top_shift; do signoff run signoff/$$config.toml || status=1; done; \
-	for check in scan-chains scan-shift reset-four-state flat-timing hierarchy-skew clock-slew idle-power; do $(MAKE) $$check || status=1; done; \
+	for check in scan-chains scan-shift shift-capture reset-four-state flat-timing hierarchy-skew clock-slew idle-power; do $(MAKE) $$check || status=1; done; \
 	for check in skew slvt-share utilization; do $(MAKE) -f flow/Makefile $$check || status=1; done; \
 	exit $$status

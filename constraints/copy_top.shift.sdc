@@ -28,6 +28,38 @@ set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
 # and scan enable selects the scan inputs.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
+# NO CAPTURE AT D
+# scan_en at 1 reaches the SE pin of every scan flop, in the top and in the partitions (the scan chain check traces
+# each to the scan_en port), so every scan flop takes its scan input in this mode and none captures at D. The scan
+# flops' Liberty views keep a setup and a hold check on D with no condition, beside the ones that hold for SE low, and
+# the timer applies them with scan_en held: a path that ends at a scan flop's D pin is false here. A partition's
+# functional inputs end inside it at scan flops' D pins and at two clock gates' enables, which SE at 1 overrides (568
+# inputs traced on the partition's hand-off netlist), and its chains start at its scan_in pins, which the block's
+# scan_in ports drive; so a path that ends at a partition's functional input is false too (the partitions' Liberty
+# views carry those D checks to their pins). Timed, the partitions' paths into the top's D pins missed hold by up to
+# 160.2 ps and the top's paths into the partitions' inputs setup by up to 133.0 ps, at SS, on the skew between the
+# shift clocks' trees (top-signoff-10).
+# Before the flow's scan replacement the netlist has no scan flop, and then no such exception.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  # The scan flops' D pins (above)
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+set partition_inputs {}
+foreach partition [get_cells -filter "ref_name == copy_engine" *] {
+  if {![get_property $partition is_hierarchical]} {
+    foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+      if {![regexp {^(clk|rst_n|scan_en|test_mode|scan_in.*|VDD|VSS)$} [get_property $pin lib_pin_name]]} {
+        lappend partition_inputs $pin
+      }
+    }
+  }
+}
+if {[llength $partition_inputs]} {
+  # The partitions' functional inputs, where they are Liberty views (above)
+  set_false_path -to $partition_inputs
+}
+
 # CLOCK PATH TRANSITION
 # Register clock pins may see 60 ps at TT, and the tree's cells pass an edge about a fifth slower at SS, so every pin
 # on a clock path is held to 72 ps, which the trees are built to meet at SS.

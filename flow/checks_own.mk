@@ -58,6 +58,17 @@ hierarchy-skew:
 	  grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/hierarchy_skew_$${mode}_$$corner.log || { echo "FAIL hierarchy skew $$mode $$corner gave no verdict"; status=1; }; \
 	done; done; exit $$status
 
+# SHIFT CAPTURE
+# The partition's functional inputs, traced on its hand-off netlist to where they end: the proof of the shift
+# constraints' exception on them (NO CAPTURE AT D).
+.PHONY: shift-capture
+shift-capture:
+	mkdir -p $(CHECKS_WORK)
+	cd $(CHECKS_ROOT) && CAPTURE_NETLIST=$(FLAT_ENGINE_NETLIST) LIBERTY_COPIES=$(CHECKS_WORK)/liberty \
+	  $(CHECKS_STA) scripts/shift_capture.tcl > $(CHECKS_WORK)/shift_capture.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/shift_capture.log || { echo "FAIL shift capture gave no verdict"; status=1; }; \
+	  exit $$status
+
 # CLOCK SLEW
 # Each level on its own database and parasitics. The top reads the partition's timing view of the same corner.
 .PHONY: clock-slew

@@ -139,6 +139,8 @@ lappend ::top_eco::rewire {*}[::clock_nets::upsize_drivers $::env(ECO_CLOCK_NET_
 report_slack "after the clock drivers"
 
 set_dont_use $::env(DONT_USE_CELLS)
+# Shift mode's paths to pins that capture nothing are dropped from here on (flow_constraints.tcl).
+::top_constraints::drop_no_capture
 ::top_constraints::hold_clock_cells
 
 # SLEW
@@ -218,6 +220,11 @@ puts "ECO: [llength $new_cells] new cells, [dict size $changed] nets of new or c
 # incremental mode took over 54 minutes on 13,218 such nets without finishing (top-eco-trial-2); this took a minute
 # for 8,013.
 global_route -congestion_iterations 10 -allow_congestion -verbose
+# The repair judged setup on the routed parasitics, which hold no wire for its new nets: on top-eco-3 its
+# hold buffers left func SS setup at -563.5 ps under sign-off. Timed again on the global route's estimate of every
+# net, the stage can be judged here, before the detailed route.
+estimate_parasitics -global_routing
+report_slack "on the global route"
 
 # The stage's first half ends here with a database, so that the repair can be judged at global route and the detailed
 # route (eco_route.tcl) restarts from it.

@@ -83,17 +83,36 @@ proc ::top_constraints::read {{scan_ports bound}} {
   set_clock_uncertainty -setup 150 [get_clocks shift_clk_*]
   set_clock_uncertainty -hold 8 [get_clocks shift_clk_*]
   set_clock_groups -physically_exclusive -group [get_clocks {core_clk mgmt_clk}] -group [get_clocks {test_clk shift_clk_*}]
-  # Sign-off's shift mode holds scan_en at 1, so every scan flop takes its scan input and no register's D pin is timed
-  # on a shift clock. The flow leaves scan_en free, and its hold repair then chased D-pin misses of up to 321 ps from
-  # the partitions, whose phases come straight from their muxes, to the top's registers behind the core tree (top-cts-3,
-  # second try, 14,589 buffers). The partitions' chains end at ports, so no shift path starts at a partition and ends
-  # at a top register, and the flow drops those paths. (The same exception written against every D pin of the top
-  # slowed each timing update tenfold.)
-  set_false_path -from [get_cells u_engine_*] -to [get_clocks shift_clk_*]
   set_propagated_clock [all_clocks]
   if {$scan_ports eq "budgets"} {
     ::top_constraints::scan_port_budgets
   }
+}
+
+# Sign-off's shift mode holds scan_en at 1, so no scan flop captures at D and no partition at a functional input (the
+# shift constraints' NO CAPTURE AT D). The flow leaves scan_en free, and its hold repair chased such D-pin misses: up
+# to 321 ps from the partitions to the top's registers behind the core tree (top-cts-3, second try, 14,589 buffers),
+# and from the management registers to the core's, where the ECO put 2,684 buffers into the descriptor queue's box
+# (top-eco-3). The timing repairs drop the shift clocks' paths to those pins, as sign-off does: the D pins of the top's
+# scan flops, and the partitions' functional inputs, which end inside at scan flops' D pins and clock gate enables.
+# The exception is set just before a repair, after the clock arrivals are read: each path's tag then carries it, and
+# the arrival reader, which parses the tags' text, spent over 15 minutes in one reading of the constraints (the ECO's
+# first try on top-route-12). Read once the arrivals were taken, it took under a second and a full timing update
+# 10.7 s (a probe on top-route-12). Returns the number of pins.
+proc ::top_constraints::drop_no_capture {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]
+  set partitions [get_cells -filter "ref_name == copy_engine" *]
+  if {![llength $pins] || ![llength $partitions]} {
+    error "shift clocks: [llength $pins] scan flop D pins, [llength $partitions] partitions"
+  }
+  foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+    if {![regexp {^(clk|rst_n|scan_en|test_mode|scan_in.*|VDD|VSS)$} [get_property $pin lib_pin_name]]} {
+      lappend pins $pin
+    }
+  }
+  set_false_path -from [get_clocks shift_clk_*] -to $pins
+  puts "Shift clocks: paths to [llength $pins] pins that capture nothing in shift mode dropped"
+  return [llength $pins]
 }
 
 # The shift mode's scan port budgets (its constraints' PORT BUDGETS): 2000 ps of the 5 ns phase period outside the block,

@@ -564,7 +564,9 @@ repair_design
 # the top's tree meet the partitions' earlier ones: over 13,000 endpoints after the tree, more than the default limit of
 # a fifth of the instances allows (RSZ-0060).
 #
-# The clock muxes and gates are held through the repair (flow_constraints.tcl).
+# Shift mode's paths to pins that capture nothing are dropped from here on, and the clock muxes and gates are held
+# through the repair (flow_constraints.tcl).
+::top_constraints::drop_no_capture
 ::top_constraints::hold_clock_cells
 repair_timing_helper -repair_tns 20 -max_buffer_percent 40
 ::top_constraints::release_clock_cells

@@ -165,6 +165,7 @@ the benches).
 | `make copy_top-place`, ... | top flow stages (`synth floorplan place cts grt route final eco`) |
 | `make scan-chains`, `make scan-shift`, `make reset-four-state` | chain and phase-group maps, scan shift simulation through every chain, four-state reset simulation |
 | `make flat-timing`, `make hierarchy-skew`, `make clock-slew`, `make idle-power` | the project's own checks on the routed levels |
+| `make shift-capture` | traces the partition's functional inputs on its hand-off netlist to scan flops' D pins and clock gate enables, the proof of the shift constraints' exception on them |
 | `make views`, `make reports` | both levels' hand-off views, and timing, power and drop reports, from the final databases |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command |
 
