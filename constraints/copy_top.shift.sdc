@@ -39,8 +39,14 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 # views carry those D checks to their pins). Timed, the partitions' paths into the top's D pins missed hold by up to
 # 160.2 ps and the top's paths into the partitions' inputs setup by up to 133.0 ps, at SS, on the skew between the
 # shift clocks' trees (top-signoff-10).
-# Before the flow's scan replacement the netlist has no scan flop, and then no such exception.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+# The reset synchronizers' first stages are left timed, so that both resets keep their bound (ASYNCHRONOUS RESETS
+# below) in this mode too. Before the flow's scan replacement the netlist has no scan flop, and then no such exception.
+set scan_flops {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *] {
+  if {![string match *_reset_sync/stage_1* [get_full_name $cell]]} {
+    lappend scan_flops $cell
+  }
+}
 if {[llength $scan_flops]} {
   # The scan flops' D pins (above)
   set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

@@ -222,7 +222,9 @@ puts "ECO: [llength $new_cells] new cells, [dict size $changed] nets of new or c
 global_route -congestion_iterations 10 -allow_congestion -verbose
 # The repair judged setup on the routed parasitics, which hold no wire for its new nets: on top-eco-3 its
 # hold buffers left func SS setup at -563.5 ps under sign-off. Timed again on the global route's estimate of every
-# net, the stage can be judged here, before the detailed route.
+# net, the stage's setup can be judged here, before the detailed route. Its hold is not comparable: the estimate
+# replaces every net's extracted wires, the clock nets' among them, and on top-eco-4 read -238.8 ps at WC where the
+# extracted parasitics had read +7.1 ps after the repair.
 estimate_parasitics -global_routing
 report_slack "on the global route"
 
