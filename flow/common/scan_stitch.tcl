@@ -39,17 +39,86 @@ if {$total == 0} {
 # Each chain takes a strip of the core from west to east, runs away from the ports' edge through the west half of its
 # strip and comes back through the east half, so that both of its ends sit near its ports. The strips hold one shift
 # phase each, so no chain needs a lockup latch.
+#
+# With SCAN_CHAINS_BY_TREE = 1 (the top), a strip's flops are also grouped by the cell that roots their clock (the
+# clock mux behind their gates and buffers), and each group runs its own loop away from the ports and back, one group
+# after the other, so that a chain crosses from one tree to another at most once for each further group in its strip.
+# The top's two trees run on the same shift phase, but a hop from one tree's flop to the other's is timed across two
+# trees with their own arrivals: on top-eco-4's repair 1,750 hold buffers ended at scan inputs behind such hops, from
+# the management tree's queue entries to the core tree's dispatch registers, which stand side by side. The strips keep
+# every chain at the same length (chains of one tree each would have held 380 and 437 flops).
 set port_side [expr {[info exists ::env(SCAN_PORT_SIDE)] ? $::env(SCAN_PORT_SIDE) : "south"}]
 set outward [expr {$port_side eq "north" ? "-decreasing" : "-increasing"}]
 set inward [expr {$port_side eq "north" ? "-increasing" : "-decreasing"}]
+set by_tree [expr {[info exists ::env(SCAN_CHAINS_BY_TREE)] && $::env(SCAN_CHAINS_BY_TREE)}]
+
+# The cell (or input port) at the root of a flop's clock: its clock pin's net traced back through clock gates,
+# buffers and inverters.
+proc scan_clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "scan stitch: [$inst getName] has an open clock"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "scan stitch: the clock of [$inst getName] has no driver on [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return [$driver getName]
+    }
+  }
+  error "scan stitch: the clock of [$inst getName] passes more than 64 gates and buffers"
+}
+
+set roots [dict create]
+foreach entry $flops {
+  set inst [lindex $entry 2]
+  dict set roots [$inst getName] [expr {$by_tree ? [scan_clock_root $inst] : "all"}]
+}
+set trees [lsort -unique [dict values $roots]]
+if {$by_tree} {
+  foreach tree $trees {
+    set count [llength [lsearch -all -exact [dict values $roots] $tree]]
+    puts "Scan stitch: clock tree $tree, $count flops"
+  }
+}
+
 set flops [lsort -integer -index 0 $flops]
 set ordered {}
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set away [lsort -integer $outward -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set back [lsort -integer $inward -index 1 [lrange $strip $half end]]
-  set members [lmap entry [concat $away $back] {lindex $entry 2}]
+  set members {}
+  set loops 0
+  foreach tree $trees {
+    set group [lmap entry $strip {expr {[dict get $roots [[lindex $entry 2] getName]] eq $tree ? $entry : [continue]}}]
+    if {![llength $group]} {
+      continue
+    }
+    incr loops
+    set half [expr {[llength $group] / 2}]
+    set away [lsort -integer $outward -index 1 [lrange $group 0 [expr {$half - 1}]]]
+    set back [lsort -integer $inward -index 1 [lrange $group $half end]]
+    lappend members {*}[lmap entry [concat $away $back] {lindex $entry 2}]
+  }
+  incr crossings [expr {$loops - 1}]
 
   # A chain must not end on a synchronizer's first stage, whose output may be metastable in capture. The last flop
   # that is not one moves to the end.
@@ -63,6 +132,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tail [lindex $members $last]
   set members [concat [lreplace $members $last $last] [list $tail]]
   lappend ordered $members
+}
+if {$by_tree} {
+  puts "Scan stitch: $crossings hops from one clock tree to another"
 }
 
 # Each port gets a buffer of its own, since every switching port needs one and no earlier step gave these one.

@@ -62,6 +62,9 @@ export SCAN_OFF_CHAIN = u_clock_control/divider* u_clock_control/u_test_mode_syn
 export SCAN_OFF_CHAIN_COUNT = 4
 export SCAN_FIRST_CHAIN = 144
 export SCAN_PORT_SIDE = north
+# Within each top chain, the flops of one clock tree follow each other, so that a chain crosses between the management
+# tree and the core tree at most once (scan_stitch.tcl).
+export SCAN_CHAINS_BY_TREE = 1
 
 # POWER
 # VDD and VSS bumps alternate on a 50 um pitch over the whole die; each lands on a 20 um square.
