@@ -122,6 +122,7 @@ proc ::clock_nets::place_buffer {master net loads x y} {
   [$buffer findITerm Y] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # A buffer of the given master that takes every load of the net, at a point between the driver and the loads' centre
@@ -137,7 +138,7 @@ proc ::clock_nets::insert {driver net master fraction} {
   lassign [$driver getLocation] driver_x driver_y
   set x [expr {int($driver_x + $fraction * ($sum_x / [llength $loads] - $driver_x))}]
   set y [expr {int($driver_y + $fraction * ($sum_y / [llength $loads] - $driver_y))}]
-  ::clock_nets::place_buffer $master $net $loads $x $y
+  return [::clock_nets::place_buffer $master $net $loads $x $y]
 }
 
 # A buffer of the given master at an input port's pin, taking every load of the port's net. The sign-off constraints
@@ -159,7 +160,11 @@ proc ::clock_nets::insert_at_port {bterm master} {
 # load is over the target takes that master before any buffer goes in after it: a BUFx4 delay buffer kept its own
 # edge over the target while ten BUFx24 went in after it one by one, each halfway to the last, and the registers behind
 # them came up to 250 ps late (top-route-12, first tree stage).
-proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} {
+# With keep_helpful set, a buffer that the pass put halfway along a single-load net goes out again when its load's slew
+# is still over the target and not at least 10% lower than before it, and that net is left as it was: on top-route-12
+# the pass put six BUFx24 in a row on the way to the register port's write data, each with a single load 2 to 3 fF
+# away, and the management registers behind them spread 265.1 ps at SS (top-signoff-10).
+proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}} {keep_helpful 0}} {
   set block [ord::get_db_block]
   foreach port $ports {
     set bterm [$block findBTerm $port]
@@ -170,6 +175,9 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} 
   set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
   set buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set driven {}
+  set halfway [dict create]
+  set settled {}
+  set removed 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set over 0
@@ -223,8 +231,27 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} 
       } elseif {[string match BUF* $master] && $loads == 1 && $upsize ne "" && $master ne $upsize} {
         $driver swapMaster [[ord::get_db] findMaster $upsize]
         incr changed
+      } elseif {$keep_helpful && [string match BUF* $master] && $loads == 1 && [dict exists $halfway [$driver getName]]
+                && $slew > 0.9 * [lindex [dict get $halfway [$driver getName]] 1]} {
+        # The halfway buffer did not help: its load goes back to the net in front of it, which is left as it is.
+        lassign [dict get $halfway [$driver getName]] input_net before
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        dict unset halfway [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        lappend settled [string map {\\ {}} [$input_net getName]]
+        incr removed
+        incr changed
+      } elseif {$keep_helpful && [string match BUF* $master] && $loads == 1 && [lsearch -exact $settled $name] >= 0} {
+        lappend left [format "%s (%s, %d load, %.1f ps, a halfway buffer did not help)" $name $master $loads $slew]
       } elseif {[string match BUF* $master] && $loads == 1} {
-        ::clock_nets::insert $driver $net $buffer 0.5
+        set added [::clock_nets::insert $driver $net $buffer 0.5]
+        dict set halfway [$added getName] [list $net $slew]
         incr changed
       } elseif {$loads >= 1 && [lsearch -exact $driven $name] < 0} {
         # A mux or another weak cell gets a buffer beside it for all its loads, once.
@@ -237,6 +264,9 @@ proc ::clock_nets::repair {target {skip {}} {rounds 10} {ports {}} {upsize {}}} 
     }
     set summary [format "round %d, %d nets over %.1f ps (worst %.1f ps on %s), %d changed" \
       $round $over $target $worst $worst_net $changed]
+    if {$keep_helpful} {
+      append summary ", $removed halfway buffers out so far"
+    }
     if {[::clock_nets::round_done $summary $left $over $changed]} {
       break
     }

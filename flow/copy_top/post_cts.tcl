@@ -66,9 +66,11 @@ set clock_ports {core_clk mgmt_clk test_clk}
 # M5's. On top-route-11's routed top the management tree's nets read 2.3 to 2.6 times their slew at M5's resistance
 # (clkbuf_1_1_0_mgmt_clock_regs/A 41.9 ps at the tree stage, 110.2 ps after routing, at SS), and nets whose slew the
 # driver sets read about the same.
+# A halfway buffer that leaves its load's slew within 10% of where it was goes out again (keep_helpful), since a row of
+# them widened the management tree (clock_nets.tcl).
 proc ::top_cts::clock_slew_pass {ports} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  ::clock_nets::repair 55 {} 10 $ports BUFx24_ASAP7_75t_L
+  ::clock_nets::repair 55 {} 10 $ports BUFx24_ASAP7_75t_L 1
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
