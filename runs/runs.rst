@@ -640,3 +640,33 @@ measure the figure.
      - 733 (deck, 684 windows)
      - 16,595 (top's cells, sign-off command)
      - top-signoff-10.rst
+   * - top-eco-4
+     - copy_top
+     - ECO on top-route-12 with shift mode's paths to scan flops' D pins and the partitions' functional inputs dropped; the detailed route stopped in its fifth iteration when the session ended, so no final database
+     - -114.8 (the ECO's global route, flow's view, WC)
+     - \-
+     - +3.3 (flow's view after repair, BC)
+     - 47 (the ECO's global route)
+     - 395 (after the fourth iteration)
+     - \-
+     - top-eco-4.rst
+   * - top-stitch-trial-1
+     - copy_top
+     - trial placement on early partition views: chains stitched by clock tree (8 cross-tree hops against 552 in the strip order), tree stage stopped (views without the partition's tree)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-stitch-trial-1.rst
+   * - engine-route-5
+     - copy_engine
+     - engine-route-4 and its ECO laid out again from the committed files on a new machine, every flow figure equal; the hand-off of the current RTL
+     - +16.6 (flow's view, WC)
+     - 0
+     - +1.9 (flow's view, BC)
+     - 0
+     - 0
+     - \-
+     - engine-route-5.rst
