@@ -483,10 +483,12 @@ that covers each row, and says where neither exists yet.
      - medium
      - Fixed in the flow: after the tree the shift phases are clocks of their
        own at the mux inputs (since row 55, at the pin that drives those
-       inputs), and paths launched by a partition and captured
-       on a shift clock are dropped, as sign-off's shift mode (``scan_en`` at
-       1) does. The repair then finishes (15,694 buffers, top-cts-3).
-     - top-cts-3
+       inputs), and shift mode's paths to scan flops' D pins and to the
+       partitions' functional inputs are dropped before the repair, as the
+       shift constraints drop them (row 61). The repair then finished with
+       the earlier form of that drop, on the paths from the partitions to
+       the shift clocks (15,694 buffers, top-cts-3).
+     - top-cts-3, top-route-13
    * - 43
      - A leaf of the partition's tree served registers up to 98 um away, and
        one read 67.7 ps of clock slew at TT, against 60 ps.
@@ -861,18 +863,33 @@ that covers each row, and says where neither exists yet.
        to meet the core tree's mean, added 2,684 more, and its setup check on
        each buffer read the new nets with no wire (top-eco-3). The shift
        hold paths that sign-off reports, five a corner, also end on D inputs
-       (top-signoff-10); the other endpoints of its 94 were not read. Open:
-       the next layout is to time shift mode's D inputs as false paths, with
-       the chain check's SE result and the case analysis as their proof, so
-       that neither the tree stage nor the ECO buys hold buffers for them,
-       and the ECO is to read its new nets' wires before it judges setup.
-       The management registers also spread 265.1 ps at SS: their latest,
-       the register port's write data, stand behind six BUFx24 in a row,
-       each a single load 2 to 3 fF away, that the tree stage's clock net
-       pass added one after another (a probe, top-signoff-10); the pass is
-       to stop adding a stage where one did not help.
+       (top-signoff-10); the other endpoints of its 94 were not read. The
+       management registers also spread 265.1 ps at SS: their latest, the
+       register port's write data, stand behind six BUFx24 in a row, each a
+       single load 2 to 3 fF away, that the tree stage's clock net pass
+       added one after another (a probe, top-signoff-10).
+
+       Changed since: the shift constraints make the paths to scan flops' D
+       pins (but the reset synchronizers' first stages) and to the
+       partitions' functional inputs false (their section NO CAPTURE AT D),
+       with the chain check's SE result and ``make shift-capture`` (568
+       functional inputs end at scan flop D pins and 2 clock gate enables,
+       engine-route-5) as the proof; the tree stage and the ECO drop the
+       same paths before their repairs; the ECO times its result on the
+       global route before the detailed route. With these on top-route-12
+       (top-eco-4) the ECO added 3,714 cells instead of 5,427 and its global
+       route overflowed 47 times instead of 3,444; 1,750 of its hold buffers
+       over the queue still mended shift hold on chain hops from the
+       management tree into the core tree. The top's chains now run each
+       tree's flops of a strip in a loop of their own (8 hops between the
+       trees against 552, top-stitch-trial-1, top-route-13), and the tree
+       stage's pass takes a halfway buffer out again when it did not help.
+       Open: top-eco-4's detailed route stopped at the session's end, and
+       no layout with all of these is finished (top-route-13 reached the
+       stage given in its record).
      - top-eco-3 (``6_0_eco_drc.rpt``, cell counts from the two final
-       DEFs), top-signoff-10
+       DEFs), top-signoff-10, top-eco-4, top-stitch-trial-1,
+       engine-route-5, top-route-13
    * - A1
      - Taps balanced at the partitions' clock muxes leave each engine's
        boundary flops later than the top's stage flops by the mux, the root

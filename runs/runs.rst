@@ -670,3 +670,13 @@ measure the figure.
      - 0
      - \-
      - engine-route-5.rst
+   * - top-route-13
+     - copy_top
+     - the current flow from synthesis around engine-route-5: chains by clock tree, the clock net pass's keep-helpful rule; through global route (no overflow); the detailed route stopped when the session ended, so no routed database
+     - -107.0 (tree stage, flow's view, WC)
+     - \-
+     - -59.1 (tree stage, flow's view)
+     - 0
+     - \-
+     - \-
+     - top-route-13.rst

@@ -13,7 +13,9 @@ core clock 1.125 GHz at SS, 0.63 V, 100 C, with staggered-clock scan.
 
 ![Partition after its ECO](runs/copy_engine_eco_6.png)
 
-![Top after detailed routing and its ECO, on the current RTL (top-eco-3)](runs/copy_top_eco_3.png)
+![Top after its tree stage, on the current RTL and flow (top-route-13; not routed yet)](runs/copy_top_route_13_tree.png)
+
+![Top after detailed routing and its ECO, on the current RTL with the earlier flow (top-eco-3, not a hand-off)](runs/copy_top_eco_3.png)
 
 **Status: not signed off.** The RTL is frozen (runs/rtl-freeze.rst), with
 changes made since at the long links and in the status release. The write and
@@ -23,15 +25,22 @@ the read link stage's beat register loads every cycle without a clock gate. A
 status now leaves its engine only after the ports have taken the descriptor's
 last write beat and header, the PI step no longer waits for a beat beyond its
 sector, and the register port keeps a reset's report through a withheld W1C.
-The bench passes on it with 0.9996 beats a cycle (bench-7). Both levels are
-laid out on this RTL. The top's layout that the committed flow builds is its
-ECO's (top-eco-3, on top-route-12), and it is **not a usable hand-off**: its
-detailed route leaves 5,589 markers, 1,693 of them shorts, in one 50 x 50 um
-box over the descriptor queue, where the ECO's hold repair put 2,684 buffers
-for shift-mode hold at D inputs that shift mode does not capture (design
-review row 61). The last clean layout of the top, which passes DRC, LVS and
-the routing check, is top-eco-2, of the RTL before the status release and
-reset report repairs; the committed flow no longer builds it.
+The bench passes on it with 0.9996 beats a cycle (bench-7). The partition
+is laid out on this RTL (engine-eco-6, built again unchanged in
+engine-route-5). **The top's layout on this RTL is not finished**: the
+committed flow's run, top-route-13, reached the stage that its record
+gives, and has no detailed route, ECO or sign-off yet. So none of the RTL's
+repairs at the top (the status release's top part, the register port's W1C
+and `reg_rdata` reset) is in a hand-off. The earlier layouts of this RTL are
+no hand-off either: top-eco-3 (built at commit 33c506c) leaves 5,589
+detailed-route markers, 1,693 of them shorts, over the descriptor queue,
+where its hold repair put 2,684 buffers for shift-mode hold at D inputs that
+shift mode does not capture (design review row 61), and top-eco-4 stopped
+in its detailed route. The last finished top layout, which passes DRC, LVS
+and the routing check, is top-eco-2 on top-route-7, built at commit dcae605
+and signed off at commit 17ece1e (top-signoff-9); it holds the RTL before
+commit 8897234's four repairs, with the partition of that RTL, and the
+committed flow no longer builds it.
 
 The partition is laid out on the current RTL and routed to GDS, and its ECO
 is the hand-off (engine-eco-6, engine-route-4). Under the sign-off command, in
@@ -45,7 +54,9 @@ tree pin is within the constraints' 72 ps at every corner (54.2 ps at SS,
 own script).
 
 The top is routed to GDS on a 160 um spine, on a grid sized for the
-partitions' functional current. On top-eco-3's layout the sign-off command
+partitions' functional current. The top's figures below and in the table
+are of top-eco-3, the last top layout of this RTL that was signed off, in
+part; the committed flow no longer builds it. On top-eco-3's layout the sign-off command
 passes 17 of its functional checks (equivalence, gate-level runs,
 crossings, placement, grid, macros, constraints, exceptions among them), and
 misses setup by 563.5 ps at SS in the descriptor queue, hold by 20.4 ps at
@@ -127,13 +138,19 @@ Since top-signoff-9:
   repair crowded the descriptor queue (above), so its detailed route left
   5,589 markers there, and the queue's reads miss setup by 563.5 ps
   (top-signoff-10, design review row 61).
-- The next layout: time shift mode's D inputs as false paths (scan_en holds
-  every scan flop on SI there), so that neither the tree stage nor the ECO
-  buys hold buffers for them; have the ECO read its new nets' wires before
-  it judges setup; stop the tree stage's clock net pass from adding a
-  stage where one did not help (the management registers spread 265.1 ps
-  at SS, the latest behind six BUFx24 in a row, top-signoff-10); then
-  sign-off again in both workloads.
+- Since top-eco-3 the shift constraints make the paths to scan flops' D
+  pins and to the partitions' functional inputs false (NO CAPTURE AT D, with
+  `make shift-capture` and the chain check's SE result as the proof), and
+  the tree stage and the ECO drop them before their repairs; on
+  top-route-12 that ECO (top-eco-4) added 3,714 cells instead of 5,427 and
+  its global route overflowed 47 times instead of 3,444, and its detailed
+  route stopped at the session's end. The top's chains now run each clock
+  tree's flops of a strip in a loop of their own (8 hops between the trees,
+  against 552), and the tree stage's clock net pass takes out a halfway
+  buffer that did not help: on top-route-13 the management registers span
+  97.3 ps at WC at the tree stage, against 220.3 ps on top-route-12.
+- Next: route top-route-13 in detail, run its ECO, and sign it off in both
+  workloads.
 
 The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
 on the routed database with the existing cells locked, and routes clean. The
@@ -142,18 +159,23 @@ repaired database after its global route, `copy_top-eco-route` routes it in
 detail and writes the final report and GDS) balances the management tree
 against the core tree in shift mode, copies the leaf buffers of far register
 clock pins, holds the clock tree pins to 60 ps, repairs slew and hold with
-the scan ports timed with the shift mode's budgets, and puts buffers of its
-own in front of the hold endpoints that the repair leaves. Its detailed route
-ended clean on top-eco-2 and left the markers above on top-eco-3.
+the scan ports timed with the shift mode's budgets and with shift mode's
+paths to scan flops' D pins and to the partitions' functional inputs
+dropped, as the shift constraints drop them (they capture nothing with
+`scan_en` at 1), and puts buffers of its own in front of the hold endpoints
+that the repair leaves. After its global route it times setup again on the
+route's estimate of every net, before the detailed route. Its detailed route
+ended clean on top-eco-2, left the markers above on top-eco-3, and stood at
+395 markers after four iterations on top-eco-4 when the session ended.
 
 ## Building and testing
 
 The test command is `bash .ci/run` (it runs `make ci`): the bench, coverage and
 mutants under the sign-off command, the partition through global placement with
 the floorplan and constraint checks, and the early sign-off of both levels. On a
-fresh clone it passed all eleven steps in about 24 minutes while the
-partition's ECO shared the machine (coverage and mutants 19 minutes, beside
-the benches).
+fresh clone it passed all eleven steps in 22 minutes 24 seconds while the
+partition's detailed route shared the machine (coverage and mutants 18
+minutes, beside the benches).
 
 | Command | What it does |
 |---|---|
