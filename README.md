@@ -99,74 +99,44 @@ lever for its horizontal tracks (top-route-4).
 What is open, with its figure, stands in `signoff/pending` and in the design
 review's open rows (35, 36, 40, 41, 47, 48, 50 to 52, 56, 57, 60, 61, A1
 to A3).
-Since top-signoff-9:
+## How the layout is built
 
-- The partition was rebuilt with M5 and M6 straps at 2.7 um, a clock path
-  transition limit of 72 ps in both modes' constraints, and a clock net slew
-  pass in the tree stage (engine-route-3). Its ECO routes every net again
-  from its global route, since the router stopped on kept wires at pins
-  without an access point (DRT-1231, design review row 58, closed), and ends
-  with a threshold swap on the extracted layout (engine-eco-5). The same
-  flow laid it out again on the current RTL (engine-route-4, engine-eco-6).
+- The partition's grid has M5 and M6 straps at 2.7 um, both modes'
+  constraints hold clock paths to a 72 ps transition, and its tree stage
+  runs a clock net slew pass (engine-route-3). Its ECO (`make -f
+  flow/Makefile eco`) repairs clock slew and hold on the routed database
+  with the existing cells locked, routes every net again from its global
+  route, since the router stops on kept wires at pins without an access
+  point (DRT-1231, design review row 58), and ends with a threshold swap on
+  the extracted layout (engine-eco-5, engine-eco-6).
 - The top's core clock runs through a trunk, arms and taps of our own, each
   tap and arm on the same length of wire, balanced at the registers (design
-  review row A1). At the tree stage on the current RTL the top's core
-  registers span 1,069.3 to 1,132.1 ps at WC against the partitions'
-  1,055.4 to 1,084.2 ps (top-route-10).
-- The top's global route finishes with 0 to 3 overflows once the tree's
-  non-default rules are taken off (GRT-0183 before, top-route-8 to
-  top-route-10).
-- The current RTL's top was routed in detail once (top-route-11), with
-  global routing weighing each layer's resistance on the critical nets
-  (setup at WC at global route -162.4 ps against -242.7 ps with the stock
-  layer assignment). Before any ECO the sign-off command reads setup
-  -132.8 ps and hold -118.3 ps at func SS, port skew 125.1 ps, and one
-  short in LVS, on a net that global routing sent over engine 0; its 31 top
-  chains held 486 and 487 flops, and its clock tree pins read up to
-  255.4 ps (own scripts). DRC and the routing check were not run on it.
-- top-route-12 routes with no global route overflow; its detailed route
-  leaves two markers, one an M2 short in the descriptor queue, and its
-  clock tree pins read up to 89.1 ps at SS (7 pins over). Before any ECO the
-  sign-off command reads setup -109.4 ps and hold -134.0 ps at func SS, and
-  shift hold -298.1 ps at SS behind the management registers, which stood
-  behind 13 delay buffers that the ECO's walk along the management chain
-  did not find.
-- Its ECO (top-eco-3) holds every clock tree pin to 60 ps on the routed
-  parasitics and finds the management chain behind the mux's slew buffer:
-  every clock tree pin now reads 58.5 ps or less at SS against 72 ps, the
-  sign-off command's clock slew passes, and hold passes at func SS. Its hold
-  repair crowded the descriptor queue (above), so its detailed route left
-  5,589 markers there, and the queue's reads miss setup by 563.5 ps
-  (top-signoff-10, design review row 61).
-- Since top-eco-3 the shift constraints make the paths to scan flops' D
-  pins and to the partitions' functional inputs false (NO CAPTURE AT D, with
-  `make shift-capture` and the chain check's SE result as the proof), and
-  the tree stage and the ECO drop them before their repairs; on
-  top-route-12 that ECO (top-eco-4) added 3,714 cells instead of 5,427 and
-  its global route overflowed 47 times instead of 3,444, and its detailed
-  route stopped at the session's end. The top's chains now run each clock
-  tree's flops of a strip in a loop of their own (8 hops between the trees,
-  against 552), and the tree stage's clock net pass takes out a halfway
-  buffer that did not help: on top-route-13 the management registers span
-  97.3 ps at WC at the tree stage, against 220.3 ps on top-route-12.
-- Next: route top-route-13 in detail, run its ECO, and sign it off in both
-  workloads.
-
-The partition's ECO (`make -f flow/Makefile eco`) repairs clock slew and hold
-on the routed database with the existing cells locked, and routes clean. The
-top's (`make copy_top-eco`, in two stages: `copy_top-eco-grt` saves the
-repaired database after its global route, `copy_top-eco-route` routes it in
-detail and writes the final report and GDS) balances the management tree
-against the core tree in shift mode, copies the leaf buffers of far register
-clock pins, holds the clock tree pins to 60 ps, repairs slew and hold with
-the scan ports timed with the shift mode's budgets and with shift mode's
-paths to scan flops' D pins and to the partitions' functional inputs
-dropped, as the shift constraints drop them (they capture nothing with
-`scan_en` at 1), and puts buffers of its own in front of the hold endpoints
-that the repair leaves. After its global route it times setup again on the
-route's estimate of every net, before the detailed route. Its detailed route
-ended clean on top-eco-2, left the markers above on top-eco-3, and stood at
-395 markers after four iterations on top-eco-4 when the session ended.
+  review row A1). The tree stage's clock net pass takes a halfway buffer out
+  again when its load's slew stays within 10% without it (top-route-13: the
+  management registers span 97.3 ps at WC at the tree stage).
+- Each top chain takes each clock tree's flops of its strip in a loop of
+  their own, so the chains cross between the management and core trees 8
+  times in all (top-route-13).
+- The shift constraints make the paths to scan flops' D pins (but the
+  reset synchronizers' first stages) and to the partitions' functional
+  inputs false, since `scan_en` at 1 holds every scan flop on SI (NO
+  CAPTURE AT D; the proof is the chain check's SE result and `make
+  shift-capture`), and the top's tree stage and ECO drop the same paths
+  before their repairs.
+- The top's global route takes the tree's non-default rules off its nets
+  (GRT-0183 with them, top-route-8 to top-route-10) and weighs each layer's
+  resistance on the critical nets (setup at WC at global route -162.4 ps
+  against -242.7 ps with the stock assignment, top-route-11).
+- The top's ECO (`make copy_top-eco`, in two stages: `copy_top-eco-grt`
+  saves the repaired database after its global route, `copy_top-eco-route`
+  routes it in detail and writes the final report and GDS) balances the
+  management tree against the core tree in shift mode, copies the leaf
+  buffers of far register clock pins, holds the clock tree pins to 60 ps,
+  repairs slew and hold with the scan ports timed with the shift mode's
+  budgets, puts buffers of its own in front of the hold endpoints that the
+  repair leaves, and times setup again on the global route's estimate of
+  every net before the detailed route. Its detailed route ended clean on
+  top-eco-2 and left 5,589 markers on top-eco-3 (above).
 
 ## Building and testing
 
