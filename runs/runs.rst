@@ -680,3 +680,13 @@ measure the figure.
      - \-
      - \-
      - top-route-13.rst
+   * - engine-route-6
+     - copy_engine
+     - engine-route-5 laid out again from the committed files on a slower machine (2.1 to 2.4 times each stage's time), every flow figure equal; the top was not laid out around it
+     - +16.6 (flow's view, WC)
+     - 0
+     - +1.9 (flow's view, BC)
+     - 0
+     - 0
+     - \-
+     - engine-route-6.rst

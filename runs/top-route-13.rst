@@ -95,5 +95,4 @@ Started at 05:36 on fourteen threads (CPUs 0 to 13), ``make -f
 flow/copy_top.mk copy_top-route COPY_TOP_CPUS=0-13 COPY_TOP_THREADS=14``.
 The session ended during the detailed route, and the machine with its
 databases and logs was replaced, so the run has no detailed route figure,
-database, ECO, GDS or sign-off. The same flow is run again from synthesis
-as top-route-14.
+database, ECO, GDS or sign-off.

@@ -27,7 +27,7 @@ last write beat and header, the PI step no longer waits for a beat beyond its
 sector, and the register port keeps a reset's report through a withheld W1C.
 The bench passes on it with 0.9996 beats a cycle (bench-7). The partition
 is laid out on this RTL (engine-eco-6, built again unchanged in
-engine-route-5). **The top's layout on this RTL is not finished**: the
+engine-route-5 and engine-route-6). **The top's layout on this RTL is not finished**: the
 committed flow's run, top-route-13, reached the stage that its record
 gives, and has no detailed route, ECO or sign-off yet. So none of the RTL's
 repairs at the top (the status release's top part, the register port's W1C
