@@ -42,7 +42,7 @@ engine-route-4's and engine-eco-6's):
        and 0 violations, 23.6 GB at the peak; threshold swap of 2 cells to
        SLVT, WC setup +8.7 to +16.6 ps, BC hold +1.9 ps (flow's view)
      - 2 h 0 min 38 s in the router; the final report, the swap and the
-       views followed, the slow and typical views written by 04:16
+       views followed, all three written by 04:17 (the make ended with status 0)
 
 The partition's ECO is the hand-off that the top is built around
 (``eco/6_final.odb``, the views in ``build/copy_engine/views``). The chain
